@@ -1,6 +1,9 @@
 # Santiam-ACS implementation flow
 
-THREADS ?= 8
+# Threads per level, fixed, since placement and routing results depend on them
+THREADS_accel_lane ?= 4
+THREADS_accel_sum ?= 4
+THREADS_accel_top ?= 8
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 BUILD := build
@@ -27,6 +30,11 @@ ABC_DELAY := 750
 PLACE_DENSITY := 0.60
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
+# Kit views
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef
+
 # Stage outputs
 OUTPUT_synth := 1_synth.v
 OUTPUT_floorplan := 2_1_floorplan.odb
@@ -34,6 +42,9 @@ OUTPUT_scan := 2_2_scan.odb
 OUTPUT_pdn := 2_3_pdn.odb
 OUTPUT_gplace := 3_1_gplace.odb
 OUTPUT_place := 3_place.odb
+OUTPUT_cts := 4_cts.odb
+OUTPUT_route := 5_route.odb
+OUTPUT_finish := 6_final.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) stage before, $(4) input files,
 # $(5) settings, $(6) command. The stamp holds a hash of the inputs, the settings and
@@ -50,31 +61,42 @@ $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2))
 endef
 
-OPENROAD = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit
+OPENROAD = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
 FLOW_TCL := flow/platform.tcl
 
 define partition
-$(call stage,$(1),synth,,$(RTL_$(1)) flow/synth.tcl flow/cell_report.py,ABC_DELAY=$(ABC_DELAY) THREADS=$(THREADS),\
-  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) ABC_DELAY=$(ABC_DELAY) RTL_FILES="$(RTL_$(1))" TMPDIR=/tmp \
+$(call stage,$(1),synth,,$(RTL_$(1)) flow/synth.tcl flow/cell_report.py,ABC_DELAY=$(ABC_DELAY) THREADS=$(THREADS_$(1)),\
+  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) ABC_DELAY=$(ABC_DELAY) RTL_FILES="$(RTL_$(1))" TMPDIR=/tmp \
   yosys -c flow/synth.tcl && $(PYTHON) flow/cell_report.py $(BUILD)/$(1)/1_synth_stat.txt $(BUILD)/$(1)/1_synth_cells.txt)
 
 $(call stage,$(1),floorplan,synth,flow/floorplan.tcl flow/floorplan_$(1).tcl $(FLOW_TCL) $(SDC_$(1)),\
-  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) THREADS=$(THREADS),\
+  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) THREADS=$(THREADS_$(1)),\
   UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) $(OPENROAD) flow/floorplan.tcl)
 
-$(call stage,$(1),scan,floorplan,flow/scan.tcl $(FLOW_TCL) $(SDC_$(1)),SCAN_CHAINS=$(SCAN_CHAINS_$(1)) THREADS=$(THREADS),\
+$(call stage,$(1),scan,floorplan,flow/scan.tcl $(FLOW_TCL) $(SDC_$(1)),SCAN_CHAINS=$(SCAN_CHAINS_$(1)) THREADS=$(THREADS_$(1)),\
   SCAN_CHAINS="$(SCAN_CHAINS_$(1))" $(OPENROAD) flow/scan.tcl)
 
-$(call stage,$(1),pdn,scan,flow/pdn.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS),\
+$(call stage,$(1),pdn,scan,flow/pdn.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   $(OPENROAD) flow/pdn.tcl)
 
-$(call stage,$(1),gplace,pdn,flow/global_place.tcl $(FLOW_TCL) $(SDC_$(1)),PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS),\
+$(call stage,$(1),gplace,pdn,flow/global_place.tcl $(FLOW_TCL) $(SDC_$(1)),PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS_$(1)),\
   PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
-$(call stage,$(1),place,gplace,flow/place.tcl flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS),\
+$(call stage,$(1),place,gplace,flow/place.tcl flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   $(OPENROAD) flow/place.tcl && $(PYTHON) flow/layout_image.py $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png \
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef)
+
+$(call stage,$(1),cts,place,flow/cts.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+  CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
+
+$(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+  CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
+
+$(call stage,$(1),finish,route,flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+  CORNERS="ss ff" $(OPENROAD) flow/finish.tcl && \
+  flow/gds.sh $(BUILD)/$(1) $(1) "$(PARTITION_LEFS)" "$(CELL_GDS)" && \
+  $(PYTHON) flow/layout_image.py $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.png $(PARTITION_LEFS))
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition,$(level))))
@@ -86,8 +108,8 @@ place: $(foreach level,$(PARTITIONS),place-$(level))
 ci-place: gplace-accel_lane
 	@for mode in func shift; do \
 	  echo "accel_lane: checks, $$mode mode"; \
-	  LEVEL=accel_lane BUILD_DIR=$(BUILD)/accel_lane THREADS=$(THREADS) MODE=$$mode \
-	    openroad -threads $(THREADS) -no_init -exit flow/checks.tcl > $(BUILD)/accel_lane/checks_$$mode.log 2>&1 \
+	  LEVEL=accel_lane BUILD_DIR=$(BUILD)/accel_lane THREADS=$(THREADS_accel_lane) MODE=$$mode \
+	    openroad -threads $(THREADS_accel_lane) -no_init -exit flow/checks.tcl > $(BUILD)/accel_lane/checks_$$mode.log 2>&1 \
 	    || { grep -E "FAIL|ERROR|Error" $(BUILD)/accel_lane/checks_$$mode.log | head -40; exit 1; }; \
 	  tail -1 $(BUILD)/accel_lane/checks_$$mode.log; \
 	done
@@ -110,7 +132,7 @@ TOP_LEFS := $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap
 
 # One view of a placed partition: $(1) level, $(2) file ending, $(3) kind, $(4) corner
 define partition_view
-$(TOP_VIEWS)/$(1)$(2): $(BUILD)/$(1)/3_place.odb flow/top/abstract.tcl $(FLOW_TCL)
+$(TOP_VIEWS)/$(1)$(2): $(BUILD)/$(1)/6_final.odb flow/top/abstract.tcl $(FLOW_TCL)
 	@mkdir -p $(TOP_VIEWS)
 	@echo "$(1): view $(1)$(2)"
 	@( VIEWS_OUT=$(TOP_VIEWS) VIEW=$(3) CORNERS=$(4) $(call OPENROAD,$(1)) flow/top/abstract.tcl ) \
@@ -123,27 +145,42 @@ $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),\
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(eval $(call stage,$(TOP),synth,,$(RTL_accel_top) flow/synth.tcl flow/cell_report.py,ABC_DELAY=$(ABC_DELAY) THREADS=$(THREADS),\
-  LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) THREADS=$(THREADS) ABC_DELAY=$(ABC_DELAY) BLACK_BOXES="$(PARTITIONS)" \
+$(eval $(call stage,$(TOP),synth,,$(RTL_accel_top) flow/synth.tcl flow/cell_report.py,ABC_DELAY=$(ABC_DELAY) THREADS=$(THREADS_$(TOP)),\
+  LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) THREADS=$(THREADS_$(TOP)) ABC_DELAY=$(ABC_DELAY) BLACK_BOXES="$(PARTITIONS)" \
   RTL_FILES="$(RTL_accel_top)" TMPDIR=/tmp yosys -c flow/synth.tcl && \
   $(PYTHON) flow/cell_report.py $(BUILD)/$(TOP)/1_synth_stat.txt $(BUILD)/$(TOP)/1_synth_cells.txt))
 
-$(eval $(call stage,$(TOP),floorplan,synth,flow/top/floorplan.tcl $(TOP_FLOW) $(SDC_accel_top) $(VIEW_FILES),THREADS=$(THREADS),\
+$(eval $(call stage,$(TOP),floorplan,synth,flow/top/floorplan.tcl $(TOP_FLOW) $(SDC_accel_top) $(VIEW_FILES),THREADS=$(THREADS_$(TOP)),\
   $(OPENROAD_TOP) flow/top/floorplan.tcl))
 $(BUILD)/$(TOP)/floorplan.stamp: $(VIEW_FILES)
 
-$(eval $(call stage,$(TOP),scan,floorplan,flow/top/scan.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS),\
+$(eval $(call stage,$(TOP),scan,floorplan,flow/top/scan.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)),\
   $(OPENROAD_TOP) flow/top/scan.tcl))
 
-$(eval $(call stage,$(TOP),pdn,scan,flow/top/pdn.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS),\
+$(eval $(call stage,$(TOP),pdn,scan,flow/top/pdn.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)),\
   $(OPENROAD_TOP) flow/top/pdn.tcl))
 
-$(eval $(call stage,$(TOP),gplace,pdn,flow/global_place.tcl $(TOP_FLOW) $(SDC_accel_top),PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS),\
+$(eval $(call stage,$(TOP),gplace,pdn,flow/global_place.tcl $(TOP_FLOW) $(SDC_accel_top),PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS_$(TOP)),\
   PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD_TOP) flow/global_place.tcl))
 
-$(eval $(call stage,$(TOP),place,gplace,flow/place.tcl flow/top/ir.tcl flow/top/layout_image.py flow/layout_image.py $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS),\
+$(eval $(call stage,$(TOP),place,gplace,flow/place.tcl flow/top/ir.tcl flow/top/layout_image.py flow/layout_image.py $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)),\
   $(OPENROAD_TOP) flow/place.tcl && $(OPENROAD_TOP) flow/top/ir.tcl && \
   $(PYTHON) flow/top/layout_image.py $(BUILD)/$(TOP)/3_place.def $(BUILD)/$(TOP)/3_place.png $(TOP_LEFS)))
+
+# The top's tree balances each partition's clock pin against the partition's own
+# insertion, so it reruns when a partition's tree changes.
+CLOCK_INSERTION := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/clock_insertion.txt)
+$(eval $(call stage,$(TOP),cts,place,flow/top/cts.tcl flow/top/clock_budget.tcl $(TOP_FLOW) $(SDC_accel_top) $(CLOCK_INSERTION),THREADS=$(THREADS_$(TOP)),\
+  CORNERS="ss ff" $(OPENROAD_TOP) flow/top/cts.tcl))
+
+$(eval $(call stage,$(TOP),route,cts,flow/route.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)),\
+  CORNERS="ss ff" $(OPENROAD_TOP) flow/route.tcl))
+
+PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
+$(eval $(call stage,$(TOP),finish,route,flow/finish.tcl flow/gds.sh flow/top/layout_image.py $(TOP_FLOW) $(SDC_accel_top) $(PARTITION_GDS),THREADS=$(THREADS_$(TOP)),\
+  CORNERS="ss ff" $(OPENROAD_TOP) flow/finish.tcl && \
+  flow/gds.sh $(BUILD)/$(TOP) $(TOP) "$(TOP_LEFS)" "$(CELL_GDS) $(PARTITION_GDS)" && \
+  $(PYTHON) flow/top/layout_image.py $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/6_final.png $(TOP_LEFS)))
 
 # Bump feed points on the top's grid, for the [power] sources of its sign-off configuration
 .PHONY: bumps-$(TOP)
@@ -194,3 +231,42 @@ early: place-accel_lane synth-accel_sum synth-$(TOP)
 
 ci: test-model check-vectors bench mutants ci-place early
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS=accel_lane
+
+# Layout of every level to GDS
+.PHONY: layout handoff signoff
+layout: finish-accel_lane finish-accel_sum finish-$(TOP)
+
+# Hand-off views: GDS, abstract, timing model per corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW_FILES := $(HANDOFF)/$(TOP)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)
+$(HANDOFF)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/6_final.odb flow/top/abstract.tcl
+	@mkdir -p $(@D)
+	( VIEWS_OUT=$(@D) VIEW=lef CORNERS=ss $(OPENROAD_TOP) flow/top/abstract.tcl ) > $@.log 2>&1
+$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/6_final.odb flow/top/abstract.tcl
+	@mkdir -p $(@D)
+	( VIEWS_OUT=$(@D) VIEW=lib CORNERS=$* $(OPENROAD_TOP) flow/top/abstract.tcl ) > $@.log 2>&1
+
+handoff: layout views $(TOP_VIEW_FILES)
+	@for level in $(PARTITIONS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(TOP_VIEWS)/$$level.lef $(TOP_VIEWS)/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@for level in $(LEVELS); do \
+	  for file in 6_final.gds 6_final.v 6_final.spef; do \
+	    cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.} || exit 1; \
+	  done; \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@for level in $(PARTITIONS); do cp constraints/partition.sdc $(HANDOFF)/$$level/ || exit 1; done
+	@cp constraints/accel_top.sdc $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/*
+
+# Full sign-off from a clean checkout: every level to GDS, the command in every mode at
+# every level, and the project's own scripts. A level that fails does not stop the others.
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) scan-sim reset-sim own-checks || status=1; \
+	exit $$status

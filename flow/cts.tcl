@@ -1,0 +1,177 @@
+# Partition clock tree, then setup and hold repair at SS and FF
+source flow/platform.tcl
+read_db $build_dir/3_place.odb
+load_constraints
+
+set block [ord::get_db_block]
+
+# Clock wires
+# The platform's clock estimate is an average over all layers. The tree is routed on
+# M5 and above, whose resistance is under half of that.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
+# of the registers. Their pins are taken off the clock net here and hung on a register
+# leaf after the tree is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
+# Tree
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L
+
+# Leaf nets that no clock gate feeds, with the centre of their register sinks
+proc gated {net} {
+  while 1 {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sinks
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {$sinks < 4 || [gated $net]} {
+    continue
+  }
+  lappend leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+}
+if {[llength $leaves] == 0} {
+  error "no ungated register leaf for the SRAM clock pins"
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin. The SRAMs lie away from the
+# registers, so the wire to that buffer is long: it is driven from two levels above the
+# nearest ungated register leaf, which brings the SRAM in with the registers. One level
+# up it came out 30 to 50 ps late, and every SRAM input then needed hold buffers.
+set db [ord::get_db]
+set sram_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach pin $sram_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+      break
+    }
+  }
+
+  set name [string map {/ _ . _ [ _ ] _} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clk_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clock from %s, beside leaf %s" [[$pin getInst] getName] [$parent getName] [$best getName]]
+}
+global_connect
+detailed_placement
+
+write_db $build_dir/4_1_tree.odb
+
+# Timing with the tree
+# The port budgets follow the registers' mean clock arrival once the tree is built, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# Setup with scan_en held at 0, as at placement. Hold is repaired with it free, so that
+# the shift paths get their buffers too.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build_dir/4_cts.odb
+
+# Reports at each corner
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $build_dir/4_cts_timing.txt
+report_clock_skew > $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+
+# Insertion at SS over register and SRAM clock pins, read by the top's tree
+set arrivals {}
+dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
+  lappend arrivals [expr {1e12 * [dict get $by_corner ss]}]
+}
+set sorted [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+set file [open $build_dir/clock_insertion.txt w]
+puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
+puts $file "sinks [llength $sorted]"
+close $file

@@ -1,0 +1,52 @@
+# Fill, hand-off views and extracted timing of a routed level
+source flow/platform.tcl
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+# Fill
+# Decaps go in first, so that the gaps left after repair take capacitance rather than
+# plain filler.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+
+# Extraction
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# Extracted timing, functional mode
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+set report $build_dir/6_final_timing.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Clock insertion at SS over register and SRAM clock pins
+set arrivals {}
+dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
+  lappend arrivals [expr {1e12 * [dict get $by_corner ss]}]
+}
+set sorted [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+set file [open $build_dir/6_final_clock.txt w]
+puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
+puts $file "sinks [llength $sorted]"
+close $file

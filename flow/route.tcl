@@ -1,0 +1,64 @@
+# Global route, repair on its parasitics, detailed route
+source flow/platform.tcl
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+# Layers
+# Partitions route on M2 to M6 (M1 holds the cells' own pins), the top up to M7. Clock
+# nets stay on M4 and above, where the tree's wire model put them.
+set top_layer [expr {$level eq "accel_top" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_wire_rc -clock -layer M5
+
+# Global route
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics
+# Setup is repaired with scan_en held at 0, hold with it free, as after the tree.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# Timing at global route
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set report $build_dir/5_1_groute_timing.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+unset_case_analysis [get_ports scan_en]
+write_db $build_dir/5_1_groute.odb
+
+# Antennas
+# The kit has no diode cell, so the repair may have nothing to insert. Its message is
+# kept in the log, and the check after detailed routing stands.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 10} message]} {
+  puts "repair_antennas: $message"
+}
+check_antennas -report_file $build_dir/5_1_antennas.txt
+
+# Detailed route
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/5_2_antennas.txt
+write_db $build_dir/5_route.odb
