@@ -22,6 +22,11 @@ UTILIZATION_accel_lane := 0.54
 UTILIZATION_accel_sum := 0.52
 ASPECT_accel_lane := 2.0
 ASPECT_accel_sum := 1.0
+
+# Frozen outlines (die width and height, um): the routed cell and macro area of the
+# first full pass at the utilization of the plan, on the 1.728 x 2.16 um grid
+OUTLINE_accel_lane := 89.856 174.96
+OUTLINE_accel_sum := 146.88 144.72
 SCAN_CHAINS_accel_lane := clk:0-7
 SCAN_CHAINS_accel_sum := clk:0-7
 
@@ -70,8 +75,8 @@ $(call stage,$(1),synth,,$(RTL_$(1)) flow/synth.tcl flow/cell_report.py,ABC_DELA
   yosys -c flow/synth.tcl && $(PYTHON) flow/cell_report.py $(BUILD)/$(1)/1_synth_stat.txt $(BUILD)/$(1)/1_synth_cells.txt)
 
 $(call stage,$(1),floorplan,synth,flow/floorplan.tcl flow/floorplan_$(1).tcl $(FLOW_TCL) $(SDC_$(1)),\
-  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) THREADS=$(THREADS_$(1)),\
-  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) $(OPENROAD) flow/floorplan.tcl)
+  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) OUTLINE="$(OUTLINE_$(1))" THREADS=$(THREADS_$(1)),\
+  UTILIZATION=$(UTILIZATION_$(1)) ASPECT=$(ASPECT_$(1)) OUTLINE="$(OUTLINE_$(1))" $(OPENROAD) flow/floorplan.tcl)
 
 $(call stage,$(1),scan,floorplan,flow/scan.tcl $(FLOW_TCL) $(SDC_$(1)),SCAN_CHAINS=$(SCAN_CHAINS_$(1)) THREADS=$(THREADS_$(1)),\
   SCAN_CHAINS="$(SCAN_CHAINS_$(1))" $(OPENROAD) flow/scan.tcl)

@@ -6,10 +6,9 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 # Fill
-# Decaps go in first, so that the gaps left after repair take capacitance rather than
-# plain filler.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain filler only, since decap cells placed after routing can break spacing to the
+# wires already there.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

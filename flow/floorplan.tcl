@@ -36,11 +36,16 @@ set snap_x 1.728
 set snap_y 2.16
 set utilization $::env(UTILIZATION)
 set aspect $::env(ASPECT)
+# A frozen outline (OUTLINE, die width and height) replaces the one sized from the area.
 proc outline {core_area} {
   global aspect snap_x snap_y margin die_width die_height
-  set die_width [expr {$snap_x * round((sqrt($core_area / $aspect) + 2 * $margin) / $snap_x)}]
-  set core_height [expr {$core_area / ($die_width - 2 * $margin)}]
-  set die_height [expr {$snap_y * round(($core_height + 2 * $margin) / $snap_y)}]
+  if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    lassign $::env(OUTLINE) die_width die_height
+  } else {
+    set die_width [expr {$snap_x * round((sqrt($core_area / $aspect) + 2 * $margin) / $snap_x)}]
+    set core_height [expr {$core_area / ($die_width - 2 * $margin)}]
+    set die_height [expr {$snap_y * round(($core_height + 2 * $margin) / $snap_y)}]
+  }
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
