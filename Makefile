@@ -275,3 +275,7 @@ signoff: handoff
 	done; \
 	$(MAKE) scan-sim reset-sim own-checks || status=1; \
 	exit $$status
+
+# Scan shift and four-state reset simulations, and the project's own checks of the
+# final design
+include mk/scan.mk

@@ -755,7 +755,8 @@ Resets.
        requires. The other address and control pins are ignored.
      - see below
    * - partition ports
-     - outputs at 0, inputs ignored, credits back to their initial counts
+     - valid, pulse and busy outputs at 0, data and tag outputs undefined until
+       their first valid, inputs ignored, credits back to their initial counts
      - no effect
      - partitions leave reset one cycle after the top's core logic, and the top
        starts nothing while ``lane_ready`` is 0

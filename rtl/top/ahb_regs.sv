@@ -120,6 +120,10 @@ module ahb_regs (
       write_q   <= hwrite;
       size_ok_q <= size_ok;
       hold_age  <= 2'd0;
+    end else if (!fabric_rst_n) begin
+      // In reset the age fills with ones instead of counting, so that it
+      // reaches 3 from any value, an unknown one at power-up included.
+      hold_age <= {|hold_age, 1'b1};
     end else if (state == HOLD && hold_age != 2'd3) begin
       hold_age <= hold_age + 2'd1;
     end
