@@ -278,4 +278,4 @@ signoff: handoff
 
 # Scan shift and four-state reset simulations, and the project's own checks of the
 # final design
-include mk/scan.mk
+include mk/scan.mk mk/checks.mk

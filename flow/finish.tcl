@@ -49,14 +49,5 @@ foreach corner $corners {
 report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# Clock insertion at SS over register and SRAM clock pins
-set arrivals {}
-dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
-  lappend arrivals [expr {1e12 * [dict get $by_corner ss]}]
-}
-set sorted [lsort -real $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
-set file [open $build_dir/6_final_clock.txt w]
-puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
-puts $file "sinks [llength $sorted]"
-close $file
+# Clock insertion from the pin
+write_clock_insertion $build_dir/clock_insertion.txt
