@@ -174,7 +174,7 @@ $(eval $(call stage,$(TOP),place,gplace,flow/place.tcl flow/top/ir.tcl flow/top/
 
 # The top's tree balances each partition's clock pin against the partition's own
 # insertion, so it reruns when a partition's tree changes.
-CLOCK_INSERTION := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/clock_insertion.txt)
+CLOCK_INSERTION := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final_insertion.txt)
 $(eval $(call stage,$(TOP),cts,place,flow/top/cts.tcl flow/top/clock_budget.tcl $(TOP_FLOW) $(SDC_accel_top) $(CLOCK_INSERTION),THREADS=$(THREADS_$(TOP)),\
   CORNERS="ss ff" $(OPENROAD_TOP) flow/top/cts.tcl))
 

@@ -164,5 +164,14 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
 }
 
-# Clock insertion from the pin
-write_clock_insertion $build_dir/4_cts_clock.txt
+# Insertion at SS over register and SRAM clock pins, read by the top's tree
+set arrivals {}
+dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
+  lappend arrivals [expr {1e12 * [dict get $by_corner ss]}]
+}
+set sorted [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+set file [open $build_dir/clock_insertion.txt w]
+puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
+puts $file "sinks [llength $sorted]"
+close $file

@@ -50,4 +50,4 @@ report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Clock insertion from the pin
-write_clock_insertion $build_dir/clock_insertion.txt
+write_clock_insertion $build_dir/6_final_insertion.txt
