@@ -49,5 +49,31 @@ foreach corner $corners {
 report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# Clock insertion from the pin
-write_clock_insertion $build_dir/6_final_insertion.txt
+# Clock insertion at SS from the clock pin
+# The mean, least and largest arrival at the register and SRAM clock pins, less the
+# arrival at the pin's first loads, so that the SDC's driving cell on the port is not
+# counted. The top's tree reads it.
+report_worst_slack -max > /dev/null
+set pin_arrivals {}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict exists $times clk ss]} {
+    lappend pin_arrivals [dict get $times clk ss]
+  }
+}
+if {[llength $pin_arrivals] == 0} {
+  error "no clock arrival on the loads of the clk port"
+}
+set pin_arrival [tcl::mathfunc::min {*}$pin_arrivals]
+
+set arrivals {}
+dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
+  lappend arrivals [expr {1e12 * ([dict get $by_corner ss] - $pin_arrival)}]
+}
+set sorted [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+set file [open $build_dir/6_final_insertion.txt w]
+puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
+puts $file [format "sinks %d" [llength $sorted]]
+puts $file [format "pin_arrival_ps %.1f" [expr {1e12 * $pin_arrival}]]
+close $file

@@ -70,33 +70,3 @@ proc load_constraints {} {
   unset_case_analysis [get_ports scan_en]
   source $platform_dir/setRC.tcl
 }
-
-# Insertion delay of clk at SS, from the clock pin to every register and SRAM clock pin:
-# mean, least and largest, in ps. The arrival at the pin's first loads is taken off,
-# so the SDC's driving cell on the port is not counted.
-proc write_clock_insertion {file_name} {
-  report_worst_slack -max > /dev/null
-  set pin_arrivals {}
-  foreach pin [get_pins -of_objects [get_nets clk]] {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $times clk ss]} {
-      lappend pin_arrivals [dict get $times clk ss]
-    }
-  }
-  if {[llength $pin_arrivals] == 0} {
-    error "no clock arrival on the loads of the clk port"
-  }
-  set pin_arrival [tcl::mathfunc::min {*}$pin_arrivals]
-
-  set arrivals {}
-  dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
-    lappend arrivals [expr {1e12 * ([dict get $by_corner ss] - $pin_arrival)}]
-  }
-  set sorted [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
-  set file [open $file_name w]
-  puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
-  puts $file [format "sinks %d" [llength $sorted]]
-  puts $file [format "pin_arrival_ps %.1f" [expr {1e12 * $pin_arrival}]]
-  close $file
-}
