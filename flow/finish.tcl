@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 # Fill
 # Plain filler only, since decap cells placed after routing can break spacing to the
 # wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes the filler of its neighbours' flavour.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
