@@ -25,6 +25,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The SPEF reader rejects a net name with an escaped character outside a bus index,
+# which write_spef gives to the SRAM clock nets that the tree stage names after their
+# instances. Their backslashes are dropped.
+foreach net [$block getNets] {
+  if {[string match {clk_sram_*\\*} [$net getName]]} {
+    $net rename [string map {\\ {}} [$net getName]]
+  }
+}
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
