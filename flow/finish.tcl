@@ -25,12 +25,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The SPEF reader rejects a net name with an escaped character outside a bus index,
-# which write_spef gives to the SRAM clock nets that the tree stage names after their
-# instances. Their backslashes are dropped.
-foreach net [$block getNets] {
-  if {[string match {clk_sram_*\\*} [$net getName]]} {
-    $net rename [string map {\\ {}} [$net getName]]
+# The SPEF reader rejects a name with an escaped character outside a bus index, which
+# write_spef gives to the SRAM clock buffers and nets that the tree stage names after
+# their SRAMs. Their backslashes are dropped.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[string match {clk*_sram_*\\*} [$object getName]]} {
+    $object rename [string map {\\ {}} [$object getName]]
   }
 }
 
