@@ -1,6 +1,6 @@
 # Fill, hand-off views and extracted timing of a routed level
 source flow/platform.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
