@@ -7,6 +7,26 @@ set_propagated_clock [all_clocks]
 set top_layer [expr {$level eq "accel_top" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# A net may carry a port's name while the port hangs behind a buffer on another net.
+# write_verilog would then join the two into one net, so such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename "[$bterm getName]_internal"
+  }
+}
+
+# The SPEF reader rejects a name with an escaped character outside a bus index, which
+# write_spef gives to the SRAM clock buffers and nets that the tree stage names after
+# their SRAMs. Their backslashes are dropped.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[string match {clk*_sram_*\\*} [$object getName]]} {
+    $object rename [string map {\\ {}} [$object getName]]
+  }
+}
+
 # Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -15,7 +35,6 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
 
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
