@@ -49,7 +49,6 @@ OUTPUT_gplace := 3_1_gplace.odb
 OUTPUT_place := 3_place.odb
 OUTPUT_cts := 4_cts.odb
 OUTPUT_route := 5_route.odb
-OUTPUT_eco := 5_3_eco.odb
 OUTPUT_finish := 6_final.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) stage before, $(4) input files,
@@ -99,10 +98,7 @@ $(call stage,$(1),cts,place,flow/cts.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREA
 $(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
 
-$(call stage,$(1),eco,route,flow/eco.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
-  CORNERS="ss ff" $(OPENROAD) flow/eco.tcl)
-
-$(call stage,$(1),finish,eco,flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+$(call stage,$(1),finish,route,flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/finish.tcl && \
   flow/gds.sh $(BUILD)/$(1) $(1) "$(PARTITION_LEFS)" "$(CELL_GDS)" && \
   $(PYTHON) flow/layout_image.py $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.png $(PARTITION_LEFS))

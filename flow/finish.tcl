@@ -1,6 +1,6 @@
 # Fill, hand-off views and extracted timing of a routed level
 source flow/platform.tcl
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
@@ -13,6 +13,26 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# A net may carry a port's name while the port hangs behind a buffer on another net.
+# write_verilog would then join the two into one net, so such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename "[$bterm getName]_internal"
+  }
+}
+
+# The SPEF reader rejects a name with an escaped character outside a bus index, which
+# write_spef gives to the SRAM clock buffers and nets that the tree stage names after
+# their SRAMs. Their backslashes are dropped.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[string match {clk*_sram_*\\*} [$object getName]]} {
+    $object rename [string map {\\ {}} [$object getName]]
+  }
+}
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
