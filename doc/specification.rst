@@ -778,6 +778,38 @@ Partitions route on M1 to M6 and put their supply pins on M6 straps. The top
 routes signals on M1 to M7 and its grid on M8 and M9, fed from bumps on M9, and
 joins each partition's M6 straps.
 
+The RTL is frozen at commit 3fa7ec5, and the outlines below are fixed with it.
+Each partition's outline comes from its routed cell and macro area in the first
+full pass at the utilization of the plan, rounded up to the 1.728 x 2.16 µm grid
+of sites and rows. The top's bounding box follows from the partition outlines,
+the hub and the west strip. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Block
+     - Outline (die)
+     - Routed cells and macros
+     - Utilization
+   * - ``accel_lane``
+     - 89.856 x 174.960 µm
+     - 4,306 + 3,511 µm²
+     - 54.1% of a 14,596 µm² core
+   * - ``accel_sum``
+     - 146.880 x 144.720 µm
+     - 4,743 + 5,618 µm²
+     - 52.2% of a 20,015 µm² core
+   * - ``accel_top``
+     - bounding box 400.896 x 423.360 µm, notch 200.448 x 211.680 µm
+     - die area 127,292.5 µm²
+     -
+
+Note that the die is 401 x 423 µm against the first estimate of 380 x 380 µm,
+because the summing partition and the top's own logic came out larger than
+their estimates.
+
 
 Clock distribution
 ------------------
