@@ -228,6 +228,14 @@ proc place_pin_row {patterns x0 y0 x1 y1 inward} {
     set share [expr {($index + 0.5) / $count}]
     set x [expr {$x0 + $share * ($x1 - $x0)}]
     set y [expr {$y0 + $share * ($y1 - $y0)}]
+    # Centred on a track of the pin's layer (M4 rows and M5 columns both 0.048 um apart,
+    # offset 0.012 um). Off the tracks, the router could not reach the pins on the notch's
+    # west edge, where the notch's obstruction leaves no room for a jog.
+    if {$upright} {
+      set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
+    } else {
+      set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+    }
     switch $inward {
       east  { set x [expr {$x + 0.048}] }
       west  { set x [expr {$x - 0.048}] }
