@@ -3,10 +3,11 @@ Runs
 
 Every run that decided something has a record in this folder. Timing is at the
 SS corner (0.63 V, 100 C) in the functional mode, with 5% OCV, 30 ps setup
-uncertainty, scan flops and clock gates in place, and ideal clocks, because no
-run has reached the clock tree yet. Slack is in ps. Hold before the clock tree is
-listed for completeness only. Overflow and DRC are blank where the run stopped
-before global routing.
+uncertainty and scan flops and clock gates in place. Up to r03 the clocks are
+ideal and hold is listed for completeness only. From r04 on, slack comes from
+``signoff run`` on extracted parasitics with propagated clocks, and hold is the
+worst of SS and FF. Slack is in ps. Overflow and DRC are blank where the run
+stopped before global routing.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +93,35 @@ before global routing.
      - 53.4%
      - 16,861
 
+   * - r04c
+     - ``accel_lane``
+     - GDS, sign-off
+     - +66.1
+     - 0
+     - +2.6
+     - none reported
+     - 0
+     - 54.1%
+     - 31,674
+   * - r04c
+     - ``accel_sum``
+     - GDS, sign-off
+     - +8.4
+     - 0
+     - -12.5
+     - none reported
+     - 0
+     - 52.2%
+     - 36,320
+
 Cells as placed leave out tap cells and macros. Records:
 
 - r01, sizing of the lane: `r01_sizing.rst`_
 - r02, placement of the partitions: `r02_partitions_place.rst`_
 - r03, placement of the top: `r03_top_place.rst`_
+- r04, clock trees, routing and sign-off of the partitions: `r04_partitions_route.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
 .. _r03_top_place.rst: r03_top_place.rst
+.. _r04_partitions_route.rst: r04_partitions_route.rst

@@ -66,18 +66,19 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled only by its domain's two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in shift mode scan_en selects the scan input of both reset synchronizer stages, so the pins reach no flop"
+
+# AHB-Lite
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike and reads only htrans[1], as the interface specification says"
 
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*", "u_sum/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8"
+reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8, so each partition's scan inputs are rewired from their tie-offs to the chains"
 
 # Supply sources: a regular bump array, each rail's bumps 54 um apart and 16 um wide,
 # fed at three points on the M9 strap under each bump. flow/top/bumps.tcl writes these
