@@ -76,9 +76,9 @@ reason = "the slave answers NONSEQ and SEQ alike and reads only htrans[1], as th
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*", "u_sum/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8, so each partition's scan inputs are rewired from their tie-offs to the chains"
+reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8"
 
 # Supply sources: a regular bump array, each rail's bumps 54 um apart and 16 um wide,
 # fed at three points on the M9 strap under each bump. flow/top/bumps.tcl writes these
