@@ -114,14 +114,39 @@ stopped before global routing.
      - 52.2%
      - 36,320
 
-Cells as placed leave out tap cells and macros. Records:
+   * - r05
+     - ``accel_top``
+     - GDS, sign-off
+     - +25.8
+     - 0
+     - -16.1
+     - none reported
+     - 0 (router)
+     - 53.4% (placed)
+     - 20,899
+   * - r05
+     - flat
+     - extracted timing
+     - +11.0
+     - 0
+     - -20.0
+     -
+     -
+     -
+     -
+
+Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
+finish stage's extracted report; its hold figure and the flat ones are from
+``signoff run`` and ``make own-checks``. Records:
 
 - r01, sizing of the lane: `r01_sizing.rst`_
 - r02, placement of the partitions: `r02_partitions_place.rst`_
 - r03, placement of the top: `r03_top_place.rst`_
 - r04, clock trees, routing and sign-off of the partitions: `r04_partitions_route.rst`_
+- r05, the top's clock tree, routing, sign-off and flat timing: `r05_top_route.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
 .. _r03_top_place.rst: r03_top_place.rst
 .. _r04_partitions_route.rst: r04_partitions_route.rst
+.. _r05_top_route.rst: r05_top_route.rst
