@@ -106,6 +106,9 @@ sources.VDD = [
   ["M9", 332.360, 4.160],
   ["M9", 332.360, 10.160],
   ["M9", 332.360, 16.160],
+  ["M9", 386.360, 4.160],
+  ["M9", 386.360, 10.160],
+  ["M9", 386.360, 16.160],
   ["M9", 8.360, 58.160],
   ["M9", 8.360, 64.160],
   ["M9", 8.360, 70.160],
@@ -127,6 +130,9 @@ sources.VDD = [
   ["M9", 332.360, 58.160],
   ["M9", 332.360, 64.160],
   ["M9", 332.360, 70.160],
+  ["M9", 386.360, 58.160],
+  ["M9", 386.360, 64.160],
+  ["M9", 386.360, 70.160],
   ["M9", 8.360, 112.160],
   ["M9", 8.360, 118.160],
   ["M9", 8.360, 124.160],
@@ -148,6 +154,9 @@ sources.VDD = [
   ["M9", 332.360, 112.160],
   ["M9", 332.360, 118.160],
   ["M9", 332.360, 124.160],
+  ["M9", 386.360, 112.160],
+  ["M9", 386.360, 118.160],
+  ["M9", 386.360, 124.160],
   ["M9", 8.360, 166.160],
   ["M9", 8.360, 172.160],
   ["M9", 8.360, 178.160],
@@ -169,6 +178,9 @@ sources.VDD = [
   ["M9", 332.360, 166.160],
   ["M9", 332.360, 172.160],
   ["M9", 332.360, 178.160],
+  ["M9", 386.360, 166.160],
+  ["M9", 386.360, 172.160],
+  ["M9", 386.360, 178.160],
   ["M9", 8.360, 220.160],
   ["M9", 8.360, 226.160],
   ["M9", 8.360, 232.160],
@@ -291,6 +303,18 @@ sources.VSS = [
   ["M9", 145.560, 193.160],
   ["M9", 145.560, 199.160],
   ["M9", 145.560, 205.160],
+  ["M9", 199.560, 193.160],
+  ["M9", 199.560, 199.160],
+  ["M9", 199.560, 205.160],
+  ["M9", 253.560, 193.160],
+  ["M9", 253.560, 199.160],
+  ["M9", 253.560, 205.160],
+  ["M9", 307.560, 193.160],
+  ["M9", 307.560, 199.160],
+  ["M9", 307.560, 205.160],
+  ["M9", 361.560, 193.160],
+  ["M9", 361.560, 199.160],
+  ["M9", 361.560, 205.160],
   ["M9", 37.560, 247.160],
   ["M9", 37.560, 253.160],
   ["M9", 37.560, 259.160],
@@ -319,3 +343,4 @@ sources.VSS = [
   ["M9", 145.560, 361.160],
   ["M9", 145.560, 367.160]
 ]
+
