@@ -154,6 +154,20 @@ two edges of the internal reset, one edge later than the check's window starts.
 Late results
 ------------
 
-LVS of the top passed (7 of 7 items). The top's DRC, mutants and levels checks,
-and the IR check with the new bump map, were still running when this record was
-written, and are not counted here.
+LVS of the top passed (7 of 7 items). With the bump map written again for this
+die, a run of the IR check alone gave:
+
+::
+
+  fail drop/VDD: 3.5999 % (at most 2), 25.2 mV at clkbuf_u_sum_0_delay_6 (198.369, 195.75)
+  fail drop/VSS: 3.009 % (at most 2), 21.1 mV at u_bank3/u_ram (128.596, 188.88)
+
+The worst points are the chain of padding buffers on the ``u_sum`` clock branch,
+which stands in one spot near the inner corner, and the sample banks. Spreading
+those buffers and adding straps over the hub are the next steps.
+
+``make handoff`` wrote the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDC of every level into ``build/handoff``.
+
+The top's DRC, mutants and levels checks were still running when this record
+was written, and are not counted here.
