@@ -55,7 +55,7 @@ routed partitions (`make own-checks` for the flat figures):
 | Channels between partitions | at most 12 um | 10.4 um | r05, own checks |
 | Functional nets joining two partition pins | none | none | r05, own checks |
 | Scan shift through every chain | all chains | every chain of every level and of the assembled netlist | r05, `make scan-sim` |
-| Static IR drop at the top | at most 2% | VDD 3.6%, VSS 4.0% with the bump map of the earlier die | r05, signoff `ir` |
+| Static IR drop at the top | at most 2% | VDD 3.6%, VSS 3.0% | r05, signoff `ir` |
 
 The top's `signoff` run misses hold, slew, IR drop, the RTL comparison, the
 gate-level runs and one equivalence item; each stands with its figure and
@@ -77,7 +77,7 @@ RTL change needs a reason from a report, a review or a failing test.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS counts as signed off. It also uses Yosys (with `read_slang`),
-OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the ASAP7
+OpenROAD, KLayout (for the GDS), Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and `$PDK_ROOT`. `make model`
 needs Rumur (Debian package `rumur`).
 
