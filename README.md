@@ -23,7 +23,8 @@ The design is **not signed off**. Every level has been laid out to GDS and run
 through `signoff` once, in both modes. `accel_lane` gives SIGNOFF PASS;
 `accel_sum` is OPEN on four items and `accel_top` on the items listed in
 `signoff/pending`. The partition figures come from commit c9dba09 (flow) and
-the frozen RTL of 3fa7ec5, recorded in runs r04; the top's from run r05.
+the frozen RTL of 3fa7ec5, recorded in runs r04; the top's and the flat figures
+from commit 1aca944 (flow) with the same RTL and partitions, recorded in run r05.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
