@@ -169,5 +169,15 @@ those buffers and adding straps over the hub are the next steps.
 ``make handoff`` wrote the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 SDC of every level into ``build/handoff``.
 
-The top's DRC, mutants and levels checks were still running when this record
-was written, and are not counted here.
+The full run then finished: DRC passed (3 of 3 items, the deck on a sample of
+the die's windows), mutants stayed at 23 of 30 caught as listed since r03, and
+``levels`` is open because ``accel_sum`` is. ``record`` has no row for the top
+yet. The verdict line:
+
+::
+
+  SIGNOFF FAIL accel_top (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, ir, slack, electrical, record; open: mutants, levels
+
+Of these, structure and crossings pass with the corrected configuration, as a
+run of those two checks alone showed.

@@ -58,9 +58,10 @@ routed partitions (`make own-checks` for the flat figures):
 | Scan shift through every chain | all chains | every chain of every level and of the assembled netlist | r05, `make scan-sim` |
 | Static IR drop at the top | at most 2% | VDD 3.6%, VSS 3.0% | r05, signoff `ir` |
 
-The top's `signoff` run misses hold, slew, IR drop, the RTL comparison, the
-gate-level runs and one equivalence item; each stands with its figure and
-cause in `signoff/pending`, with the flat-timing and clock-pin misses.
+The top's `signoff` run passes DRC and LVS and misses hold, slew, IR drop, the
+RTL comparison, the gate-level runs and one equivalence item; each stands with
+its figure and cause in `signoff/pending`, with the flat-timing and clock-pin
+misses.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate. Open items are listed in
