@@ -182,7 +182,7 @@ module accel_sum (
   logic             last_valid;
   logic [47:0]      last_entry;
   logic [3:0]       filter_valid;
-  logic [3:0][47:0] filter_entry;
+  logic [3:0][45:0] filter_entry;
   logic             filter_empty;
 
   topk_filter u_filter (

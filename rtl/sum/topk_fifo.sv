@@ -6,7 +6,7 @@ module topk_fifo (
   input  logic             rst_n,
 
   input  logic [3:0]       push_valid,
-  input  logic [3:0][47:0] push_entry,
+  input  logic [3:0][45:0] push_entry,
 
   output logic             head_valid,
   output logic [47:0]      head_entry,
@@ -16,10 +16,12 @@ module topk_fifo (
   output logic             empty
 );
 
-  logic [3:0][1:0][47:0] entries;
+  logic [3:0][1:0][45:0] entries;
   logic [3:0]            slot_valid;
   logic [3:0]            slot_full;
-  logic [3:0][47:0]      slot_head;
+  logic [3:0][45:0]      slot_head;
+  logic [45:0]           head_payload;
+  logic [1:0]            head_slot;
   logic [3:0]            slot_room;
   logic [3:0]            pop_choice;
   logic [3:0]            slot_pop;
@@ -33,13 +35,17 @@ module topk_fifo (
   assign slot_pop[3] = pop && pop_choice[3] && pop_choice[2:0] == 3'b000;
 
   always_comb begin
-    head_entry = slot_head[3];
+    head_payload = slot_head[3];
+    head_slot    = 2'd3;
     for (int slot = 2; slot >= 0; slot--) begin
       if (pop_choice[slot]) begin
-        head_entry = slot_head[slot];
+        head_payload = slot_head[slot];
+        head_slot    = 2'(slot);
       end
     end
   end
+
+  assign head_entry = {head_payload[45:14], head_slot, head_payload[13:0]};
 
   assign head_valid = slot_valid != 4'b0000;
   assign empty      = !head_valid;

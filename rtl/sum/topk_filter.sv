@@ -16,7 +16,7 @@ module topk_filter (
   input  logic [47:0]      last_entry,
 
   output logic [3:0]       push_valid,
-  output logic [3:0][47:0] push_entry,
+  output logic [3:0][45:0] push_entry,
 
   output logic             empty
 );
@@ -42,9 +42,13 @@ module topk_filter (
     end
   end
 
+  // The slot number in bits 15:14 of an entry is the push slot itself, so it is not
+  // registered here or in the queue, and the queue puts it back at its head.
   always_ff @(posedge clk) begin
     if (advance && kept_valid != 4'b0000) begin
-      push_entry <= entry;
+      for (int index = 0; index < 4; index++) begin
+        push_entry[index] <= {entry[index][47:16], entry[index][13:0]};
+      end
     end
   end
 
