@@ -64,6 +64,9 @@ module ahb_regs (
   localparam logic [9:0] THRESH2 = 10'h009;
   localparam logic [9:0] THRESH4 = 10'h00A;
 
+  // Encoding kept as written, because the equivalence check cannot pair
+  // re-encoded state bits once scan is stitched
+  (* fsm_encoding = "none" *)
   state_t      state;
   state_t      next_state;
   state_t      start_state;

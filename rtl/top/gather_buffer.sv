@@ -9,7 +9,9 @@ module gather_buffer (
   output logic [7:0] head_word
 );
 
-  logic [7:0] entry [4];
+  // Packed to keep synthesis from inferring a memory, whose read port would copy
+  // read_ptr into a second register
+  logic [3:0][7:0] entry;
   logic [1:0] write_ptr;
   logic [1:0] read_ptr;
   logic [2:0] count;

@@ -31,7 +31,8 @@ module gather_xbar (
   logic [3:0]       served;
   logic [7:0][1:0]  next_lane;
 
-  logic [3:0]       select_valid_q;
+  logic             read_half_q;
+  logic [7:0][4:0]  read_row;
   logic [3:0][2:0]  select_bank_q;
   logic [3:0]       read_valid_q;
   logic [3:0][2:0]  read_bank_q;
@@ -68,6 +69,11 @@ module gather_xbar (
     end
   end
 
+  // One half register serves all eight banks, whose half bits are always equal
+  always_ff @(posedge clk) begin
+    read_half_q <= read_half;
+  end
+
   // Arbitration per bank
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [4:0] row;
@@ -84,7 +90,7 @@ module gather_xbar (
 
     // Bank address register
     always_ff @(posedge clk) begin
-      read_addr[b] <= {read_half, row};
+      read_row[b] <= row;
       if (!rst_n) begin
         read_en[b]   <= 1'b0;
         next_lane[b] <= 2'd0;
@@ -95,6 +101,8 @@ module gather_xbar (
         end
       end
     end
+
+    assign read_addr[b] = {read_half_q, read_row[b]};
   end
 
   // A lane is served when the winner of its bank asks for the same word
@@ -108,21 +116,19 @@ module gather_xbar (
   for (genvar l = 0; l < 4; l++) begin : g_serve
     assign served[l] = head_valid[l] && ((winner & same_word[l]) != 4'd0);
 
-    // Return path and credit
+    // Return path and credit. The credit register is also the first return stage.
     always_ff @(posedge clk) begin
       select_bank_q[l] <= head_bank[l];
       read_bank_q[l]   <= select_bank_q[l];
       rsp_data[l]      <= read_data[read_bank_q[l]];
       if (!rst_n) begin
-        select_valid_q[l] <= 1'b0;
-        read_valid_q[l]   <= 1'b0;
-        rsp_valid[l]      <= 1'b0;
-        req_credit[l]     <= 1'b0;
+        req_credit[l]   <= 1'b0;
+        read_valid_q[l] <= 1'b0;
+        rsp_valid[l]    <= 1'b0;
       end else begin
-        select_valid_q[l] <= served[l];
-        read_valid_q[l]   <= select_valid_q[l];
-        rsp_valid[l]      <= read_valid_q[l];
-        req_credit[l]     <= served[l];
+        req_credit[l]   <= served[l];
+        read_valid_q[l] <= req_credit[l];
+        rsp_valid[l]    <= read_valid_q[l];
       end
     end
   end
@@ -152,8 +158,8 @@ module gather_xbar (
 
     // The bank reads the row of the word that was picked
     assert property (@(posedge clk) disable iff (!rst_n)
-      !select_valid_q[l] || (read_en[select_bank_q[l]] &&
-                             read_addr[select_bank_q[l]] == {$past(read_half), $past(head_row[l])}));
+      !req_credit[l] || (read_en[select_bank_q[l]] &&
+                         read_addr[select_bank_q[l]] == {$past(read_half), $past(head_row[l])}));
   end
 
 endmodule
