@@ -265,6 +265,18 @@ def generate(cases):
          "of 2 passes. Segment 1 starts and loads settings copy 1 while the last spectra of segment 0",
          "are still summed with copy 0."], table)
 
+    # Lane 3 alone at a = 0 sees the tone at bin 1022 sharp, so the best sum of
+    # the segment comes in the last word of the last spectrum. The frequency and
+    # phase of the other tone put lane 2's power at bin 710, which is listed,
+    # within a few units of a rounding step of the real-input split.
+    starts = [-2 * TRIAL_STEP, -TRIAL_STEP, TRIAL_STEP, 0]
+    writes = settings_writes(1, (2000, 1, 1), (0x100, 0, 0), starts, [0] * 4) + ENABLE_AND_APPLY
+    samples = clip_samples(tone(707.3591, 14.6238, 3.9466) + tone(1022, 14.0))
+    summary["top_tones"] = write_top(
+        cases / "top_tones", [samples], writes, [],
+        ["Tones at bins 707.36 and 1022, lanes at -2, -1, +1 and 0 times 2^-17, 1 segment of 1 pass,",
+         "S1 only, THRESH1 2000: the strongest sum is lane 3's at bin 1022"], table)
+
     # Lanes
     lane_cases = []
     rng = np.random.default_rng(2001)

@@ -951,6 +951,15 @@ module accel_top_tb;
     check_list_spacing(name, 5250);
   endtask
 
+  // The tones case follows from both resets. Its strongest sum is the last
+  // one of the segment to be summed, so its list must wait for that sum.
+  task automatic test_thresh_zero();
+    run_case_stopped("thresh_zero");
+    ts_enable = 1'b0;
+    ts_limit = 0;
+    run_case("tones", 100);
+  endtask
+
   // With noise and thresholds at 0 the list pre-filter keeps the insertions
   // near 200 a pass, so one-pass segments leave their lists a pass apart
   // (about 4,700 to 5,000 cycles). The throughput target of 5,250 cycles a
@@ -1335,6 +1344,26 @@ module accel_top_tb;
       finish_segments(base + 3, base + 3, 0, $sformatf("cand_backpressure, zero segment %0d", base + 1));
     end
     check(cand_last_marks == 10, $sformatf("cand_backpressure: 10 last markers, seen %0d", cand_last_marks));
+
+    // The workload's segments of two passes, with the first list held back
+    // for about four passes. The passes of the next segment then wait in
+    // the summing partition, and after the release every lane writes its
+    // next spectrum while the one it wrote before is still waiting.
+    load_case("workload");
+    write_case_regs();
+    ts_zero_segment = -1;
+    ts_offset = 10 * SEGMENT_WORDS;
+    ts_source_words = case_segments * SEGMENT_WORDS;
+    ts_limit = (10 + case_segments) * SEGMENT_WORDS;
+    for (int s = 0; s < case_segments; s++) begin
+      expect_case_segment(s, 10 + s);
+    end
+    ready_mode = READY_HOLD;
+    wait_stored(11);
+    wait_clk(25000);
+    ready_mode = READY_ALWAYS;
+    finish_segments(10 + case_segments, 10 + case_total_passes(), case_clamps,
+                    "cand_backpressure, workload with its first list held");
   endtask
 
   // The pause in the middle of segment 1 outlasts the two passes of
@@ -1489,6 +1518,65 @@ module accel_top_tb;
     finish_segments(2, 1 + case_segment_passes[0], 0, "one_bank, lanes on neighbouring words");
   endtask
 
+  // Picks one strong sum S of the loaded lane spectrum, at a bin position
+  // (bin mod 4) not yet in positions, and a scale for its harmonic count
+  // that puts S * SCALE at most 7 above a multiple of 256. Its threshold is
+  // its own normalized value, so a product that comes out a few units low
+  // drops it from the list. S and SCALE both end in binary 11, which makes
+  // the most carries in the low bits. The other harmonic counts keep nothing.
+  function automatic bit threshold_on_sum(inout logic [3:0] positions, output logic [15:0] scale [3],
+                                          output logic [23:0] thresh [3]);
+    logic [23:0] target;
+    logic [23:0] norm;
+    logic [15:0] low;
+    int limit;
+    int above;
+    for (int position = 0; position < 4; position++) begin
+      if (positions[position]) begin
+        continue;
+      end
+      for (int h = 0; h < 3; h++) begin
+        limit = (h == 0) ? 1023 : (h == 1) ? 511 : 255;
+        for (int k = (position == 0) ? 4 : position; k <= limit; k += 4) begin
+          target = lane_norm(h, k, 16'h100);
+          if (target[1:0] != 2'b11) begin
+            continue;
+          end
+          low = 16'hffff;
+          for (int candidate = 0; candidate < 256; candidate++) begin
+            if (candidate[1:0] == 2'b11 && candidate[2] == target[2] && ((target * candidate) & 24'hff) < 24'd8) begin
+              low = 16'(candidate);
+            end
+          end
+          for (int high = 255; high >= 0 && low != 16'hffff; high--) begin
+            scale = '{16'h0, 16'h0, 16'h0};
+            scale[h] = {8'(high), low[7:0]};
+            norm = lane_norm(h, k, scale[h]);
+            if (norm == 24'hff_ffff) begin
+              continue;
+            end
+            above = 0;
+            for (int other = 1; other <= limit; other++) begin
+              if (lane_norm(h, other, scale[h]) >= norm) begin
+                above++;
+              end
+            end
+            if (above > 8) begin
+              break;
+            end
+            thresh = '{24'hff_ffff, 24'hff_ffff, 24'hff_ffff};
+            thresh[h] = norm;
+            positions[position] = 1'b1;
+            $display("sum %0d of harmonic count %0d at bin %0d on its threshold %06h with scale %04h",
+                     target, 1 << h, k, norm, scale[h]);
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Every lane runs one lane case's coefficient over that case's segment
   // for the given passes, so all trials give the lane case's spectrum and
   // clamp count. Each threshold is one of its own sums, picked from the
@@ -1497,6 +1585,20 @@ module accel_top_tb;
                                   inout int clamps_total);
     logic [23:0] thresh [3];
     logic [23:0] levels [$];
+    load_lane_case(name);
+    for (int h = 0; h < 3; h++) begin
+      levels.delete();
+      for (int k = 1; k <= ((h == 0) ? 1023 : (h == 1) ? 511 : 255); k++) begin
+        levels.push_back(lane_norm(h, k, scale[h]));
+      end
+      levels.rsort();
+      thresh[h] = levels[$urandom_range(12)];
+    end
+    run_lane_settings(name, segment, passes, scale, thresh, clamps_total);
+  endtask
+
+  task automatic run_lane_settings(string name, int segment, int passes, logic [15:0] scale [3],
+                                   logic [23:0] thresh [3], inout int clamps_total);
     logic [39:0] coef [1];
     logic [31:0] clamps [1];
     int index;
@@ -1507,14 +1609,6 @@ module accel_top_tb;
     need_file({"tests/cases/lane_", name, "/clamps.hex"});
     $readmemh({"tests/cases/lane_", name, "/coef.hex"}, coef);
     $readmemh({"tests/cases/lane_", name, "/clamps.hex"}, clamps);
-    for (int h = 0; h < 3; h++) begin
-      levels.delete();
-      for (int k = 1; k <= ((h == 0) ? 1023 : (h == 1) ? 511 : 255); k++) begin
-        levels.push_back(lane_norm(h, k, scale[h]));
-      end
-      levels.rsort();
-      thresh[h] = levels[$urandom_range(12)];
-    end
     $display("segment %0d from lane case %s: scales %04h %04h %04h, thresholds %06h %06h %06h",
              segment, name, scale[0], scale[1], scale[2], thresh[0], thresh[1], thresh[2]);
 
@@ -1552,6 +1646,8 @@ module accel_top_tb;
   // normalized sums near and at saturation reach the list.
   task automatic test_accel_limits();
     logic [15:0] scale [3];
+    logic [23:0] thresh [3];
+    logic [3:0] positions;
     string names [$];
     int clamps_total;
     int segment;
@@ -1566,23 +1662,31 @@ module accel_top_tb;
     run_lane_segment("clamp", 1, 2, scale, clamps_total);
 
     // In round 1 each scale puts the largest sum at most a few steps below
-    // saturation.
+    // saturation. Round 2 puts one sum of each bin position in the word
+    // exactly on its threshold.
     names = '{"tone", "noise", "accel_pos", "accel_neg", "clamp"};
     segment = 2;
+    positions = 4'b0000;
     for (int round = 0; round < 3; round++) begin
       foreach (names[i]) begin
         load_lane_case(names[i]);
-        for (int h = 0; h < 3; h++) begin
-          case (round)
-            0: scale[h] = 16'hffff - 16'($urandom_range(3));
-            1: scale[h] = scale_below_saturation(h);
-            default: scale[h] = 16'($urandom_range(16'hffff, 16'h8000));
-          endcase
+        if (round == 2 && threshold_on_sum(positions, scale, thresh)) begin
+          run_lane_settings(names[i], segment, 1, scale, thresh, clamps_total);
+        end else begin
+          for (int h = 0; h < 3; h++) begin
+            case (round)
+              0: scale[h] = 16'hffff - 16'($urandom_range(3));
+              1: scale[h] = scale_below_saturation(h);
+              default: scale[h] = 16'($urandom_range(16'hffff, 16'h8000));
+            endcase
+          end
+          run_lane_segment(names[i], segment, 1, scale, clamps_total);
         end
-        run_lane_segment(names[i], segment, 1, scale, clamps_total);
         segment++;
       end
     end
+    check(positions == 4'b1111, $sformatf("accel_limits: a sum on its threshold at every bin position, seen %04b",
+                                          positions));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1970,6 +2074,10 @@ module accel_top_tb;
     // hclk runs 0.15% fast so that its phase against clk drifts through every value
     hclk_period_ns = 2.0 * period_ns * 0.9985;
     void'($value$plusargs("test=%s", test_name));
+
+    // Assertions stay off until both resets have acted. Gate-level runs start
+    // every register at random, and the partitions' reset register starts high.
+    $assertoff;
     fork
       forever #(period_ns * 1ns / 2.0) clk = ~clk;
       begin
@@ -1982,6 +2090,7 @@ module accel_top_tb;
     fabric_reset_left = FABRIC_RESET_CYCLES;
     wait_core_reset_over();
     wait_fabric_reset_over();
+    $asserton;
 
     case (test_name)
       "workload": test_workload();
@@ -1991,7 +2100,7 @@ module accel_top_tb;
       "one_bank": test_one_bank();
       "resets": test_resets();
       "reset_cycles": test_reset_cycles();
-      "thresh_zero": run_case_stopped("thresh_zero");
+      "thresh_zero": test_thresh_zero();
       "accel_limits": test_accel_limits();
       "passes_rewrite": run_updates_case("passes_rewrite", 1'b1);
       "settings_segment": run_updates_case("settings_segment", 1'b0);
