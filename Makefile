@@ -33,6 +33,12 @@ SCAN_CHAINS_accel_sum := clk:0-7
 # Settings by stage
 ABC_DELAY := 750
 PLACE_DENSITY := 0.60
+
+# Route-stage margins over the global-route estimates: hold in ps, slew in percent of
+# the limit. The lane met sign-off with the first pass's margins.
+ROUTE_MARGINS_accel_lane := HOLD_MARGIN=10 SLEW_MARGIN=0
+ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
+ROUTE_MARGINS_accel_top := HOLD_MARGIN=25 SLEW_MARGIN=15
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Kit views
@@ -95,8 +101,8 @@ $(call stage,$(1),place,gplace,flow/place.tcl flow/layout_image.py $(FLOW_TCL) $
 $(call stage,$(1),cts,place,flow/cts.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/cts.tcl)
 
-$(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
-  CORNERS="ss ff" $(OPENROAD) flow/route.tcl)
+$(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)) $(ROUTE_MARGINS_$(1)),\
+  CORNERS="ss ff" $(ROUTE_MARGINS_$(1)) $(OPENROAD) flow/route.tcl)
 
 $(call stage,$(1),finish,route,flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/finish.tcl && \
@@ -178,8 +184,8 @@ CLOCK_INSERTION := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final_inser
 $(eval $(call stage,$(TOP),cts,place,flow/top/cts.tcl flow/top/clock_budget.tcl $(TOP_FLOW) $(SDC_accel_top) $(CLOCK_INSERTION),THREADS=$(THREADS_$(TOP)),\
   CORNERS="ss ff" $(OPENROAD_TOP) flow/top/cts.tcl))
 
-$(eval $(call stage,$(TOP),route,cts,flow/route.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)),\
-  CORNERS="ss ff" $(OPENROAD_TOP) flow/route.tcl))
+$(eval $(call stage,$(TOP),route,cts,flow/route.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)) $(ROUTE_MARGINS_$(TOP)),\
+  CORNERS="ss ff" $(ROUTE_MARGINS_$(TOP)) $(OPENROAD_TOP) flow/route.tcl))
 
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
 $(eval $(call stage,$(TOP),finish,route,flow/finish.tcl flow/gds.sh flow/top/layout_image.py $(TOP_FLOW) $(SDC_accel_top) $(PARTITION_GDS),THREADS=$(THREADS_$(TOP)),\

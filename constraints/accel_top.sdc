@@ -85,6 +85,8 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
 # Asynchronous resets
 # rst_n and hresetn are sampled by two-flop synchronizers in their own domain, so only
 # the wire to the first stage is bounded, and no hold check applies.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

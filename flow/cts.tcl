@@ -30,6 +30,54 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L
 
+# Registers on branch nets
+# Sink clustering can leave a lone register on a net that otherwise drives leaf
+# buffers. Such a net spans tens of um, and the register's clock slew went over the
+# limit (88 ps at TT), so these registers get a leaf buffer of their own beside them.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set lone_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  if {[llength $registers] == 0 || $buffers == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_lone_$lone_leaves]
+  set leaf [odb::dbNet_create $block clknet_lone_$lone_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  puts "[llength $registers] registers of [$net getName] moved to clkbuf_lone_$lone_leaves"
+  incr lone_leaves
+}
+
 # Leaf nets that no clock gate feeds, with the centre of their register sinks
 proc gated {net} {
   while 1 {

@@ -20,7 +20,12 @@ estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
 # Setup is repaired with scan_en held at 0, hold with it free, as after the tree.
-repair_design
+# Extraction after detailed routing gives faster data wires than these estimates, so
+# each level keeps its own slew and hold margins (HOLD_MARGIN in ps, SLEW_MARGIN in %).
+# The summing partition lost 22 ps of hold and 8% of slew on its input and list nets.
+set hold_margin $::env(HOLD_MARGIN)
+set slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
@@ -29,7 +34,7 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt

@@ -2,7 +2,9 @@ include = "signoff/accel_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/accel_top/1_synth.v"
+# The synthesized netlist as the scan stage leaves it. That stage puts the top's own
+# flops on each chain ahead of u_lane0, whose scan inputs the RTL takes from the ports.
+synth = "build/accel_top/2_2_scan.v"
 odb = "build/accel_top/6_final.odb"
 gds = "build/accel_top/6_final.gds"
 

@@ -75,9 +75,10 @@ if {[dict size $partitions] != 5} {
 
 # Clock wires
 # The platform's clock estimate is an average over all layers. The trees are routed on
-# M4 to M7, and M5 stands for them.
+# M4 to M7. On the first routed top, M6's values put the partition clock pins within
+# 8 ps of their extracted arrivals, and M5's 18 to 33 ps late, so M6 stands for them.
 set_routing_layers -signal $signal_layers -clock M4-M7
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # Floorplan landmarks
 # The trunk runs up the channel that holds the clk pin. The hub's distribution point

@@ -13,17 +13,19 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # M1 and M2 rails feed the top's cells through M5 and M6 straps. A pair every 5.4 um
 # keeps the drop at the cells next to the banks near 1%, where 10.8 um gave over 2%.
-# M7 to M9 run over the partitions and carry their current as well, so the two top
-# layers are wide (1.6 um, a pair every 10.8 um) and M9 holds the supply pins that the
-# bumps land on.
+# M7 to M9 run over the partitions and carry their current as well. The two top layers
+# are wide (1.6 um) and dense (a pair every 5.4 um, 1.1 um apart, over the deck's 1 um
+# for wide metal), and M9 holds the supply pins that the bumps land on. With a pair
+# every 10.8 um the first routed top dropped 2.7% on each rail with the macros at the
+# specification's power, against 2% for the top.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

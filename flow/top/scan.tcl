@@ -207,3 +207,8 @@ foreach inst [$block getInsts] {
 }
 
 write_db $build_dir/2_2_scan.odb
+
+# Netlist after stitching
+# The chains now reach u_lane0 through the top's own flops, so sign-off compares the
+# final netlist with this one rather than with the synthesized one.
+write_verilog $build_dir/2_2_scan.v
