@@ -784,6 +784,9 @@ full pass at the utilization of the plan, rounded up to the 1.728 x 2.16 µm gri
 of sites and rows. The top's bounding box follows from the partition outlines,
 the hub and the west strip. Later RTL changes need a reason from a report, a
 review or a failing test.
+Two such changes have been made, both for the sign-off's comparison of the
+netlist with the RTL, and the README lists them with their reasons. Neither
+moves a port or changes the behaviour at the ports by a cycle.
 
 .. list-table::
    :header-rows: 1

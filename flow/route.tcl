@@ -21,10 +21,18 @@ estimate_parasitics -global_routing
 # Repair on global-route parasitics
 # Setup is repaired with scan_en held at 0, hold with it free, as after the tree.
 # Extraction after detailed routing gives faster data wires than these estimates, so
-# each level keeps its own slew and hold margins (HOLD_MARGIN in ps, SLEW_MARGIN in %).
-# The summing partition lost 22 ps of hold and 8% of slew on its input and list nets.
+# each level keeps its own margins (HOLD_MARGIN and SETUP_MARGIN in ps, SLEW_MARGIN in
+# %). The summing partition lost 22 ps of hold and 8% of slew on its input and list
+# nets in r04, and 16 ps of setup on its list's clock-gate enables in r06.
 set hold_margin $::env(HOLD_MARGIN)
 set slew_margin $::env(SLEW_MARGIN)
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 5}]
+
+# A fanout bound splits the summing list's broadcast nets, whose extracted slew came out
+# at 337 ps on a single BUFx10 driving 81 loads.
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
@@ -32,7 +40,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental

@@ -73,7 +73,14 @@ The RTL is frozen at commit 3fa7ec5, with the partition outlines of the
 specification (section Floorplan): `accel_lane` 89.856 x 174.96 um,
 `accel_sum` 146.88 x 144.72 um, and the top's bounding box of 400.896 x
 423.36 um with a notch of 200.448 x 211.68 um (127,292.5 um2 of die). A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. Since the
+freeze, two changes were made, both for the `signoff` `rtl` check, and neither
+changes a port or a cycle of behaviour:
+
+| Commit | Level | Change | Reason |
+|---|---|---|---|
+| d631729 | `accel_sum` | the list queue no longer registers the slot number, a constant per slot, and restores it at its head | `rtl` found `u_list.candidate[14]` and `[15]` differing from random start states, since synthesis removed those registers (r04c) |
+| 56eeaa4 | `accel_top` | the slave's state keeps its encoding, the gather buffers are packed arrays, and the crossbar keeps one half-address register and no duplicate valid stage | `rtl` paired 682 of 3,177 registers wrongly once scan was stitched (r05) |
 
 ## Tools
 
