@@ -38,8 +38,8 @@ PLACE_DENSITY := 0.60
 # unless given), slew in percent of the limit, and a fanout bound where given. The lane
 # met sign-off with the first pass's margins.
 ROUTE_MARGINS_accel_lane := HOLD_MARGIN=10 SLEW_MARGIN=0
-ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=30 SETUP_MARGIN=20 MAX_FANOUT=24
-ROUTE_MARGINS_accel_top := HOLD_MARGIN=25 SLEW_MARGIN=15
+ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
+ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Kit views

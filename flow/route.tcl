@@ -42,7 +42,11 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The buffer bound stops hold repair near the area limit for hold buffers. A stop is
+# kept in the log rather than ending the stage, so that the misses stay in view.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt

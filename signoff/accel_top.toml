@@ -83,266 +83,753 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8"
 
 # Supply sources: a regular bump array, each rail's bumps 54 um apart and 16 um wide,
-# fed at three points on the M9 strap under each bump. flow/top/bumps.tcl writes these
-# from the placed grid. They stand in for the package's bump map.
+# fed at three points on each M9 strap under each bump. flow/top/bumps.tcl writes these
+# from the top's grid (make bumps-accel_top). They stand in for the package's bump map.
 [power]
+# VDD: 48 bumps, 408 points
 sources.VDD = [
-  ["M9", 8.360, 4.160],
-  ["M9", 8.360, 10.160],
-  ["M9", 8.360, 16.160],
-  ["M9", 62.360, 4.160],
-  ["M9", 62.360, 10.160],
-  ["M9", 62.360, 16.160],
-  ["M9", 116.360, 4.160],
-  ["M9", 116.360, 10.160],
-  ["M9", 116.360, 16.160],
-  ["M9", 170.360, 4.160],
-  ["M9", 170.360, 10.160],
-  ["M9", 170.360, 16.160],
-  ["M9", 224.360, 4.160],
-  ["M9", 224.360, 10.160],
-  ["M9", 224.360, 16.160],
-  ["M9", 278.360, 4.160],
-  ["M9", 278.360, 10.160],
-  ["M9", 278.360, 16.160],
-  ["M9", 332.360, 4.160],
-  ["M9", 332.360, 10.160],
-  ["M9", 332.360, 16.160],
-  ["M9", 386.360, 4.160],
-  ["M9", 386.360, 10.160],
-  ["M9", 386.360, 16.160],
-  ["M9", 8.360, 58.160],
-  ["M9", 8.360, 64.160],
-  ["M9", 8.360, 70.160],
-  ["M9", 62.360, 58.160],
-  ["M9", 62.360, 64.160],
-  ["M9", 62.360, 70.160],
-  ["M9", 116.360, 58.160],
-  ["M9", 116.360, 64.160],
-  ["M9", 116.360, 70.160],
-  ["M9", 170.360, 58.160],
-  ["M9", 170.360, 64.160],
-  ["M9", 170.360, 70.160],
-  ["M9", 224.360, 58.160],
-  ["M9", 224.360, 64.160],
-  ["M9", 224.360, 70.160],
-  ["M9", 278.360, 58.160],
-  ["M9", 278.360, 64.160],
-  ["M9", 278.360, 70.160],
-  ["M9", 332.360, 58.160],
-  ["M9", 332.360, 64.160],
-  ["M9", 332.360, 70.160],
-  ["M9", 386.360, 58.160],
-  ["M9", 386.360, 64.160],
-  ["M9", 386.360, 70.160],
-  ["M9", 8.360, 112.160],
-  ["M9", 8.360, 118.160],
-  ["M9", 8.360, 124.160],
-  ["M9", 62.360, 112.160],
-  ["M9", 62.360, 118.160],
-  ["M9", 62.360, 124.160],
-  ["M9", 116.360, 112.160],
-  ["M9", 116.360, 118.160],
-  ["M9", 116.360, 124.160],
-  ["M9", 170.360, 112.160],
-  ["M9", 170.360, 118.160],
-  ["M9", 170.360, 124.160],
-  ["M9", 224.360, 112.160],
-  ["M9", 224.360, 118.160],
-  ["M9", 224.360, 124.160],
-  ["M9", 278.360, 112.160],
-  ["M9", 278.360, 118.160],
-  ["M9", 278.360, 124.160],
-  ["M9", 332.360, 112.160],
-  ["M9", 332.360, 118.160],
-  ["M9", 332.360, 124.160],
-  ["M9", 386.360, 112.160],
-  ["M9", 386.360, 118.160],
-  ["M9", 386.360, 124.160],
-  ["M9", 8.360, 166.160],
-  ["M9", 8.360, 172.160],
-  ["M9", 8.360, 178.160],
-  ["M9", 62.360, 166.160],
-  ["M9", 62.360, 172.160],
-  ["M9", 62.360, 178.160],
-  ["M9", 116.360, 166.160],
-  ["M9", 116.360, 172.160],
-  ["M9", 116.360, 178.160],
-  ["M9", 170.360, 166.160],
-  ["M9", 170.360, 172.160],
-  ["M9", 170.360, 178.160],
-  ["M9", 224.360, 166.160],
-  ["M9", 224.360, 172.160],
-  ["M9", 224.360, 178.160],
-  ["M9", 278.360, 166.160],
-  ["M9", 278.360, 172.160],
-  ["M9", 278.360, 178.160],
-  ["M9", 332.360, 166.160],
-  ["M9", 332.360, 172.160],
-  ["M9", 332.360, 178.160],
-  ["M9", 386.360, 166.160],
-  ["M9", 386.360, 172.160],
-  ["M9", 386.360, 178.160],
-  ["M9", 8.360, 220.160],
-  ["M9", 8.360, 226.160],
-  ["M9", 8.360, 232.160],
-  ["M9", 62.360, 220.160],
-  ["M9", 62.360, 226.160],
-  ["M9", 62.360, 232.160],
-  ["M9", 116.360, 220.160],
-  ["M9", 116.360, 226.160],
-  ["M9", 116.360, 232.160],
-  ["M9", 170.360, 220.160],
-  ["M9", 170.360, 226.160],
-  ["M9", 170.360, 232.160],
-  ["M9", 8.360, 274.160],
-  ["M9", 8.360, 280.160],
-  ["M9", 8.360, 286.160],
-  ["M9", 62.360, 274.160],
-  ["M9", 62.360, 280.160],
-  ["M9", 62.360, 286.160],
-  ["M9", 116.360, 274.160],
-  ["M9", 116.360, 280.160],
-  ["M9", 116.360, 286.160],
-  ["M9", 170.360, 274.160],
-  ["M9", 170.360, 280.160],
-  ["M9", 170.360, 286.160],
-  ["M9", 8.360, 328.160],
-  ["M9", 8.360, 334.160],
-  ["M9", 8.360, 340.160],
-  ["M9", 62.360, 328.160],
-  ["M9", 62.360, 334.160],
-  ["M9", 62.360, 340.160],
-  ["M9", 116.360, 328.160],
-  ["M9", 116.360, 334.160],
-  ["M9", 116.360, 340.160],
-  ["M9", 170.360, 328.160],
-  ["M9", 170.360, 334.160],
-  ["M9", 170.360, 340.160],
-  ["M9", 8.360, 382.160],
-  ["M9", 8.360, 388.160],
-  ["M9", 8.360, 394.160],
-  ["M9", 62.360, 382.160],
-  ["M9", 62.360, 388.160],
-  ["M9", 62.360, 394.160],
-  ["M9", 116.360, 382.160],
-  ["M9", 116.360, 388.160],
-  ["M9", 116.360, 394.160],
-  ["M9", 170.360, 382.160],
-  ["M9", 170.360, 388.160],
-  ["M9", 170.360, 394.160]
+  ["M9", 13.260, 4.160],
+  ["M9", 13.260, 10.160],
+  ["M9", 13.260, 16.160],
+  ["M9", 7.860, 4.160],
+  ["M9", 7.860, 10.160],
+  ["M9", 7.860, 16.160],
+  ["M9", 67.260, 4.160],
+  ["M9", 67.260, 10.160],
+  ["M9", 67.260, 16.160],
+  ["M9", 61.860, 4.160],
+  ["M9", 61.860, 10.160],
+  ["M9", 61.860, 16.160],
+  ["M9", 56.460, 4.160],
+  ["M9", 56.460, 10.160],
+  ["M9", 56.460, 16.160],
+  ["M9", 121.260, 4.160],
+  ["M9", 121.260, 10.160],
+  ["M9", 121.260, 16.160],
+  ["M9", 115.860, 4.160],
+  ["M9", 115.860, 10.160],
+  ["M9", 115.860, 16.160],
+  ["M9", 110.460, 4.160],
+  ["M9", 110.460, 10.160],
+  ["M9", 110.460, 16.160],
+  ["M9", 175.260, 4.160],
+  ["M9", 175.260, 10.160],
+  ["M9", 175.260, 16.160],
+  ["M9", 169.860, 4.160],
+  ["M9", 169.860, 10.160],
+  ["M9", 169.860, 16.160],
+  ["M9", 164.460, 4.160],
+  ["M9", 164.460, 10.160],
+  ["M9", 164.460, 16.160],
+  ["M9", 229.260, 4.160],
+  ["M9", 229.260, 10.160],
+  ["M9", 229.260, 16.160],
+  ["M9", 223.860, 4.160],
+  ["M9", 223.860, 10.160],
+  ["M9", 223.860, 16.160],
+  ["M9", 218.460, 4.160],
+  ["M9", 218.460, 10.160],
+  ["M9", 218.460, 16.160],
+  ["M9", 283.260, 4.160],
+  ["M9", 283.260, 10.160],
+  ["M9", 283.260, 16.160],
+  ["M9", 277.860, 4.160],
+  ["M9", 277.860, 10.160],
+  ["M9", 277.860, 16.160],
+  ["M9", 272.460, 4.160],
+  ["M9", 272.460, 10.160],
+  ["M9", 272.460, 16.160],
+  ["M9", 337.260, 4.160],
+  ["M9", 337.260, 10.160],
+  ["M9", 337.260, 16.160],
+  ["M9", 331.860, 4.160],
+  ["M9", 331.860, 10.160],
+  ["M9", 331.860, 16.160],
+  ["M9", 326.460, 4.160],
+  ["M9", 326.460, 10.160],
+  ["M9", 326.460, 16.160],
+  ["M9", 391.260, 4.160],
+  ["M9", 391.260, 10.160],
+  ["M9", 391.260, 16.160],
+  ["M9", 385.860, 4.160],
+  ["M9", 385.860, 10.160],
+  ["M9", 385.860, 16.160],
+  ["M9", 380.460, 4.160],
+  ["M9", 380.460, 10.160],
+  ["M9", 380.460, 16.160],
+  ["M9", 13.260, 58.160],
+  ["M9", 13.260, 64.160],
+  ["M9", 13.260, 70.160],
+  ["M9", 7.860, 58.160],
+  ["M9", 7.860, 64.160],
+  ["M9", 7.860, 70.160],
+  ["M9", 67.260, 58.160],
+  ["M9", 67.260, 64.160],
+  ["M9", 67.260, 70.160],
+  ["M9", 61.860, 58.160],
+  ["M9", 61.860, 64.160],
+  ["M9", 61.860, 70.160],
+  ["M9", 56.460, 58.160],
+  ["M9", 56.460, 64.160],
+  ["M9", 56.460, 70.160],
+  ["M9", 121.260, 58.160],
+  ["M9", 121.260, 64.160],
+  ["M9", 121.260, 70.160],
+  ["M9", 115.860, 58.160],
+  ["M9", 115.860, 64.160],
+  ["M9", 115.860, 70.160],
+  ["M9", 110.460, 58.160],
+  ["M9", 110.460, 64.160],
+  ["M9", 110.460, 70.160],
+  ["M9", 175.260, 58.160],
+  ["M9", 175.260, 64.160],
+  ["M9", 175.260, 70.160],
+  ["M9", 169.860, 58.160],
+  ["M9", 169.860, 64.160],
+  ["M9", 169.860, 70.160],
+  ["M9", 164.460, 58.160],
+  ["M9", 164.460, 64.160],
+  ["M9", 164.460, 70.160],
+  ["M9", 229.260, 58.160],
+  ["M9", 229.260, 64.160],
+  ["M9", 229.260, 70.160],
+  ["M9", 223.860, 58.160],
+  ["M9", 223.860, 64.160],
+  ["M9", 223.860, 70.160],
+  ["M9", 218.460, 58.160],
+  ["M9", 218.460, 64.160],
+  ["M9", 218.460, 70.160],
+  ["M9", 283.260, 58.160],
+  ["M9", 283.260, 64.160],
+  ["M9", 283.260, 70.160],
+  ["M9", 277.860, 58.160],
+  ["M9", 277.860, 64.160],
+  ["M9", 277.860, 70.160],
+  ["M9", 272.460, 58.160],
+  ["M9", 272.460, 64.160],
+  ["M9", 272.460, 70.160],
+  ["M9", 337.260, 58.160],
+  ["M9", 337.260, 64.160],
+  ["M9", 337.260, 70.160],
+  ["M9", 331.860, 58.160],
+  ["M9", 331.860, 64.160],
+  ["M9", 331.860, 70.160],
+  ["M9", 326.460, 58.160],
+  ["M9", 326.460, 64.160],
+  ["M9", 326.460, 70.160],
+  ["M9", 391.260, 58.160],
+  ["M9", 391.260, 64.160],
+  ["M9", 391.260, 70.160],
+  ["M9", 385.860, 58.160],
+  ["M9", 385.860, 64.160],
+  ["M9", 385.860, 70.160],
+  ["M9", 380.460, 58.160],
+  ["M9", 380.460, 64.160],
+  ["M9", 380.460, 70.160],
+  ["M9", 13.260, 112.160],
+  ["M9", 13.260, 118.160],
+  ["M9", 13.260, 124.160],
+  ["M9", 7.860, 112.160],
+  ["M9", 7.860, 118.160],
+  ["M9", 7.860, 124.160],
+  ["M9", 67.260, 112.160],
+  ["M9", 67.260, 118.160],
+  ["M9", 67.260, 124.160],
+  ["M9", 61.860, 112.160],
+  ["M9", 61.860, 118.160],
+  ["M9", 61.860, 124.160],
+  ["M9", 56.460, 112.160],
+  ["M9", 56.460, 118.160],
+  ["M9", 56.460, 124.160],
+  ["M9", 121.260, 112.160],
+  ["M9", 121.260, 118.160],
+  ["M9", 121.260, 124.160],
+  ["M9", 115.860, 112.160],
+  ["M9", 115.860, 118.160],
+  ["M9", 115.860, 124.160],
+  ["M9", 110.460, 112.160],
+  ["M9", 110.460, 118.160],
+  ["M9", 110.460, 124.160],
+  ["M9", 175.260, 112.160],
+  ["M9", 175.260, 118.160],
+  ["M9", 175.260, 124.160],
+  ["M9", 169.860, 112.160],
+  ["M9", 169.860, 118.160],
+  ["M9", 169.860, 124.160],
+  ["M9", 164.460, 112.160],
+  ["M9", 164.460, 118.160],
+  ["M9", 164.460, 124.160],
+  ["M9", 229.260, 112.160],
+  ["M9", 229.260, 118.160],
+  ["M9", 229.260, 124.160],
+  ["M9", 223.860, 112.160],
+  ["M9", 223.860, 118.160],
+  ["M9", 223.860, 124.160],
+  ["M9", 218.460, 112.160],
+  ["M9", 218.460, 118.160],
+  ["M9", 218.460, 124.160],
+  ["M9", 283.260, 112.160],
+  ["M9", 283.260, 118.160],
+  ["M9", 283.260, 124.160],
+  ["M9", 277.860, 112.160],
+  ["M9", 277.860, 118.160],
+  ["M9", 277.860, 124.160],
+  ["M9", 272.460, 112.160],
+  ["M9", 272.460, 118.160],
+  ["M9", 272.460, 124.160],
+  ["M9", 337.260, 112.160],
+  ["M9", 337.260, 118.160],
+  ["M9", 337.260, 124.160],
+  ["M9", 331.860, 112.160],
+  ["M9", 331.860, 118.160],
+  ["M9", 331.860, 124.160],
+  ["M9", 326.460, 112.160],
+  ["M9", 326.460, 118.160],
+  ["M9", 326.460, 124.160],
+  ["M9", 391.260, 112.160],
+  ["M9", 391.260, 118.160],
+  ["M9", 391.260, 124.160],
+  ["M9", 385.860, 112.160],
+  ["M9", 385.860, 118.160],
+  ["M9", 385.860, 124.160],
+  ["M9", 380.460, 112.160],
+  ["M9", 380.460, 118.160],
+  ["M9", 380.460, 124.160],
+  ["M9", 13.260, 166.160],
+  ["M9", 13.260, 172.160],
+  ["M9", 13.260, 178.160],
+  ["M9", 7.860, 166.160],
+  ["M9", 7.860, 172.160],
+  ["M9", 7.860, 178.160],
+  ["M9", 67.260, 166.160],
+  ["M9", 67.260, 172.160],
+  ["M9", 67.260, 178.160],
+  ["M9", 61.860, 166.160],
+  ["M9", 61.860, 172.160],
+  ["M9", 61.860, 178.160],
+  ["M9", 56.460, 166.160],
+  ["M9", 56.460, 172.160],
+  ["M9", 56.460, 178.160],
+  ["M9", 121.260, 166.160],
+  ["M9", 121.260, 172.160],
+  ["M9", 121.260, 178.160],
+  ["M9", 115.860, 166.160],
+  ["M9", 115.860, 172.160],
+  ["M9", 115.860, 178.160],
+  ["M9", 110.460, 166.160],
+  ["M9", 110.460, 172.160],
+  ["M9", 110.460, 178.160],
+  ["M9", 175.260, 166.160],
+  ["M9", 175.260, 172.160],
+  ["M9", 175.260, 178.160],
+  ["M9", 169.860, 166.160],
+  ["M9", 169.860, 172.160],
+  ["M9", 169.860, 178.160],
+  ["M9", 164.460, 166.160],
+  ["M9", 164.460, 172.160],
+  ["M9", 164.460, 178.160],
+  ["M9", 229.260, 166.160],
+  ["M9", 229.260, 172.160],
+  ["M9", 229.260, 178.160],
+  ["M9", 223.860, 166.160],
+  ["M9", 223.860, 172.160],
+  ["M9", 223.860, 178.160],
+  ["M9", 218.460, 166.160],
+  ["M9", 218.460, 172.160],
+  ["M9", 218.460, 178.160],
+  ["M9", 283.260, 166.160],
+  ["M9", 283.260, 172.160],
+  ["M9", 283.260, 178.160],
+  ["M9", 277.860, 166.160],
+  ["M9", 277.860, 172.160],
+  ["M9", 277.860, 178.160],
+  ["M9", 272.460, 166.160],
+  ["M9", 272.460, 172.160],
+  ["M9", 272.460, 178.160],
+  ["M9", 337.260, 166.160],
+  ["M9", 337.260, 172.160],
+  ["M9", 337.260, 178.160],
+  ["M9", 331.860, 166.160],
+  ["M9", 331.860, 172.160],
+  ["M9", 331.860, 178.160],
+  ["M9", 326.460, 166.160],
+  ["M9", 326.460, 172.160],
+  ["M9", 326.460, 178.160],
+  ["M9", 391.260, 166.160],
+  ["M9", 391.260, 172.160],
+  ["M9", 391.260, 178.160],
+  ["M9", 385.860, 166.160],
+  ["M9", 385.860, 172.160],
+  ["M9", 385.860, 178.160],
+  ["M9", 380.460, 166.160],
+  ["M9", 380.460, 172.160],
+  ["M9", 380.460, 178.160],
+  ["M9", 13.260, 220.160],
+  ["M9", 13.260, 226.160],
+  ["M9", 13.260, 232.160],
+  ["M9", 7.860, 220.160],
+  ["M9", 7.860, 226.160],
+  ["M9", 7.860, 232.160],
+  ["M9", 67.260, 220.160],
+  ["M9", 67.260, 226.160],
+  ["M9", 67.260, 232.160],
+  ["M9", 61.860, 220.160],
+  ["M9", 61.860, 226.160],
+  ["M9", 61.860, 232.160],
+  ["M9", 56.460, 220.160],
+  ["M9", 56.460, 226.160],
+  ["M9", 56.460, 232.160],
+  ["M9", 121.260, 220.160],
+  ["M9", 121.260, 226.160],
+  ["M9", 121.260, 232.160],
+  ["M9", 115.860, 220.160],
+  ["M9", 115.860, 226.160],
+  ["M9", 115.860, 232.160],
+  ["M9", 110.460, 220.160],
+  ["M9", 110.460, 226.160],
+  ["M9", 110.460, 232.160],
+  ["M9", 175.260, 220.160],
+  ["M9", 175.260, 226.160],
+  ["M9", 175.260, 232.160],
+  ["M9", 169.860, 220.160],
+  ["M9", 169.860, 226.160],
+  ["M9", 169.860, 232.160],
+  ["M9", 164.460, 220.160],
+  ["M9", 164.460, 226.160],
+  ["M9", 164.460, 232.160],
+  ["M9", 13.260, 274.160],
+  ["M9", 13.260, 280.160],
+  ["M9", 13.260, 286.160],
+  ["M9", 7.860, 274.160],
+  ["M9", 7.860, 280.160],
+  ["M9", 7.860, 286.160],
+  ["M9", 67.260, 274.160],
+  ["M9", 67.260, 280.160],
+  ["M9", 67.260, 286.160],
+  ["M9", 61.860, 274.160],
+  ["M9", 61.860, 280.160],
+  ["M9", 61.860, 286.160],
+  ["M9", 56.460, 274.160],
+  ["M9", 56.460, 280.160],
+  ["M9", 56.460, 286.160],
+  ["M9", 121.260, 274.160],
+  ["M9", 121.260, 280.160],
+  ["M9", 121.260, 286.160],
+  ["M9", 115.860, 274.160],
+  ["M9", 115.860, 280.160],
+  ["M9", 115.860, 286.160],
+  ["M9", 110.460, 274.160],
+  ["M9", 110.460, 280.160],
+  ["M9", 110.460, 286.160],
+  ["M9", 175.260, 274.160],
+  ["M9", 175.260, 280.160],
+  ["M9", 175.260, 286.160],
+  ["M9", 169.860, 274.160],
+  ["M9", 169.860, 280.160],
+  ["M9", 169.860, 286.160],
+  ["M9", 164.460, 274.160],
+  ["M9", 164.460, 280.160],
+  ["M9", 164.460, 286.160],
+  ["M9", 13.260, 328.160],
+  ["M9", 13.260, 334.160],
+  ["M9", 13.260, 340.160],
+  ["M9", 7.860, 328.160],
+  ["M9", 7.860, 334.160],
+  ["M9", 7.860, 340.160],
+  ["M9", 67.260, 328.160],
+  ["M9", 67.260, 334.160],
+  ["M9", 67.260, 340.160],
+  ["M9", 61.860, 328.160],
+  ["M9", 61.860, 334.160],
+  ["M9", 61.860, 340.160],
+  ["M9", 56.460, 328.160],
+  ["M9", 56.460, 334.160],
+  ["M9", 56.460, 340.160],
+  ["M9", 121.260, 328.160],
+  ["M9", 121.260, 334.160],
+  ["M9", 121.260, 340.160],
+  ["M9", 115.860, 328.160],
+  ["M9", 115.860, 334.160],
+  ["M9", 115.860, 340.160],
+  ["M9", 110.460, 328.160],
+  ["M9", 110.460, 334.160],
+  ["M9", 110.460, 340.160],
+  ["M9", 175.260, 328.160],
+  ["M9", 175.260, 334.160],
+  ["M9", 175.260, 340.160],
+  ["M9", 169.860, 328.160],
+  ["M9", 169.860, 334.160],
+  ["M9", 169.860, 340.160],
+  ["M9", 164.460, 328.160],
+  ["M9", 164.460, 334.160],
+  ["M9", 164.460, 340.160],
+  ["M9", 13.260, 382.160],
+  ["M9", 13.260, 388.160],
+  ["M9", 13.260, 394.160],
+  ["M9", 7.860, 382.160],
+  ["M9", 7.860, 388.160],
+  ["M9", 7.860, 394.160],
+  ["M9", 67.260, 382.160],
+  ["M9", 67.260, 388.160],
+  ["M9", 67.260, 394.160],
+  ["M9", 61.860, 382.160],
+  ["M9", 61.860, 388.160],
+  ["M9", 61.860, 394.160],
+  ["M9", 56.460, 382.160],
+  ["M9", 56.460, 388.160],
+  ["M9", 56.460, 394.160],
+  ["M9", 121.260, 382.160],
+  ["M9", 121.260, 388.160],
+  ["M9", 121.260, 394.160],
+  ["M9", 115.860, 382.160],
+  ["M9", 115.860, 388.160],
+  ["M9", 115.860, 394.160],
+  ["M9", 110.460, 382.160],
+  ["M9", 110.460, 388.160],
+  ["M9", 110.460, 394.160],
+  ["M9", 175.260, 382.160],
+  ["M9", 175.260, 388.160],
+  ["M9", 175.260, 394.160],
+  ["M9", 169.860, 382.160],
+  ["M9", 169.860, 388.160],
+  ["M9", 169.860, 394.160],
+  ["M9", 164.460, 382.160],
+  ["M9", 164.460, 388.160],
+  ["M9", 164.460, 394.160]
 ]
+# VSS: 37 bumps, 333 points
 sources.VSS = [
+  ["M9", 42.960, 31.160],
+  ["M9", 42.960, 37.160],
+  ["M9", 42.960, 43.160],
   ["M9", 37.560, 31.160],
   ["M9", 37.560, 37.160],
   ["M9", 37.560, 43.160],
+  ["M9", 32.160, 31.160],
+  ["M9", 32.160, 37.160],
+  ["M9", 32.160, 43.160],
+  ["M9", 96.960, 31.160],
+  ["M9", 96.960, 37.160],
+  ["M9", 96.960, 43.160],
   ["M9", 91.560, 31.160],
   ["M9", 91.560, 37.160],
   ["M9", 91.560, 43.160],
+  ["M9", 86.160, 31.160],
+  ["M9", 86.160, 37.160],
+  ["M9", 86.160, 43.160],
+  ["M9", 150.960, 31.160],
+  ["M9", 150.960, 37.160],
+  ["M9", 150.960, 43.160],
   ["M9", 145.560, 31.160],
   ["M9", 145.560, 37.160],
   ["M9", 145.560, 43.160],
+  ["M9", 140.160, 31.160],
+  ["M9", 140.160, 37.160],
+  ["M9", 140.160, 43.160],
+  ["M9", 204.960, 31.160],
+  ["M9", 204.960, 37.160],
+  ["M9", 204.960, 43.160],
   ["M9", 199.560, 31.160],
   ["M9", 199.560, 37.160],
   ["M9", 199.560, 43.160],
+  ["M9", 194.160, 31.160],
+  ["M9", 194.160, 37.160],
+  ["M9", 194.160, 43.160],
+  ["M9", 258.960, 31.160],
+  ["M9", 258.960, 37.160],
+  ["M9", 258.960, 43.160],
   ["M9", 253.560, 31.160],
   ["M9", 253.560, 37.160],
   ["M9", 253.560, 43.160],
+  ["M9", 248.160, 31.160],
+  ["M9", 248.160, 37.160],
+  ["M9", 248.160, 43.160],
+  ["M9", 312.960, 31.160],
+  ["M9", 312.960, 37.160],
+  ["M9", 312.960, 43.160],
   ["M9", 307.560, 31.160],
   ["M9", 307.560, 37.160],
   ["M9", 307.560, 43.160],
+  ["M9", 302.160, 31.160],
+  ["M9", 302.160, 37.160],
+  ["M9", 302.160, 43.160],
+  ["M9", 366.960, 31.160],
+  ["M9", 366.960, 37.160],
+  ["M9", 366.960, 43.160],
   ["M9", 361.560, 31.160],
   ["M9", 361.560, 37.160],
   ["M9", 361.560, 43.160],
+  ["M9", 356.160, 31.160],
+  ["M9", 356.160, 37.160],
+  ["M9", 356.160, 43.160],
+  ["M9", 42.960, 85.160],
+  ["M9", 42.960, 91.160],
+  ["M9", 42.960, 97.160],
   ["M9", 37.560, 85.160],
   ["M9", 37.560, 91.160],
   ["M9", 37.560, 97.160],
+  ["M9", 32.160, 85.160],
+  ["M9", 32.160, 91.160],
+  ["M9", 32.160, 97.160],
+  ["M9", 96.960, 85.160],
+  ["M9", 96.960, 91.160],
+  ["M9", 96.960, 97.160],
   ["M9", 91.560, 85.160],
   ["M9", 91.560, 91.160],
   ["M9", 91.560, 97.160],
+  ["M9", 86.160, 85.160],
+  ["M9", 86.160, 91.160],
+  ["M9", 86.160, 97.160],
+  ["M9", 150.960, 85.160],
+  ["M9", 150.960, 91.160],
+  ["M9", 150.960, 97.160],
   ["M9", 145.560, 85.160],
   ["M9", 145.560, 91.160],
   ["M9", 145.560, 97.160],
+  ["M9", 140.160, 85.160],
+  ["M9", 140.160, 91.160],
+  ["M9", 140.160, 97.160],
+  ["M9", 204.960, 85.160],
+  ["M9", 204.960, 91.160],
+  ["M9", 204.960, 97.160],
   ["M9", 199.560, 85.160],
   ["M9", 199.560, 91.160],
   ["M9", 199.560, 97.160],
+  ["M9", 194.160, 85.160],
+  ["M9", 194.160, 91.160],
+  ["M9", 194.160, 97.160],
+  ["M9", 258.960, 85.160],
+  ["M9", 258.960, 91.160],
+  ["M9", 258.960, 97.160],
   ["M9", 253.560, 85.160],
   ["M9", 253.560, 91.160],
   ["M9", 253.560, 97.160],
+  ["M9", 248.160, 85.160],
+  ["M9", 248.160, 91.160],
+  ["M9", 248.160, 97.160],
+  ["M9", 312.960, 85.160],
+  ["M9", 312.960, 91.160],
+  ["M9", 312.960, 97.160],
   ["M9", 307.560, 85.160],
   ["M9", 307.560, 91.160],
   ["M9", 307.560, 97.160],
+  ["M9", 302.160, 85.160],
+  ["M9", 302.160, 91.160],
+  ["M9", 302.160, 97.160],
+  ["M9", 366.960, 85.160],
+  ["M9", 366.960, 91.160],
+  ["M9", 366.960, 97.160],
   ["M9", 361.560, 85.160],
   ["M9", 361.560, 91.160],
   ["M9", 361.560, 97.160],
+  ["M9", 356.160, 85.160],
+  ["M9", 356.160, 91.160],
+  ["M9", 356.160, 97.160],
+  ["M9", 42.960, 139.160],
+  ["M9", 42.960, 145.160],
+  ["M9", 42.960, 151.160],
   ["M9", 37.560, 139.160],
   ["M9", 37.560, 145.160],
   ["M9", 37.560, 151.160],
+  ["M9", 32.160, 139.160],
+  ["M9", 32.160, 145.160],
+  ["M9", 32.160, 151.160],
+  ["M9", 96.960, 139.160],
+  ["M9", 96.960, 145.160],
+  ["M9", 96.960, 151.160],
   ["M9", 91.560, 139.160],
   ["M9", 91.560, 145.160],
   ["M9", 91.560, 151.160],
+  ["M9", 86.160, 139.160],
+  ["M9", 86.160, 145.160],
+  ["M9", 86.160, 151.160],
+  ["M9", 150.960, 139.160],
+  ["M9", 150.960, 145.160],
+  ["M9", 150.960, 151.160],
   ["M9", 145.560, 139.160],
   ["M9", 145.560, 145.160],
   ["M9", 145.560, 151.160],
+  ["M9", 140.160, 139.160],
+  ["M9", 140.160, 145.160],
+  ["M9", 140.160, 151.160],
+  ["M9", 204.960, 139.160],
+  ["M9", 204.960, 145.160],
+  ["M9", 204.960, 151.160],
   ["M9", 199.560, 139.160],
   ["M9", 199.560, 145.160],
   ["M9", 199.560, 151.160],
+  ["M9", 194.160, 139.160],
+  ["M9", 194.160, 145.160],
+  ["M9", 194.160, 151.160],
+  ["M9", 258.960, 139.160],
+  ["M9", 258.960, 145.160],
+  ["M9", 258.960, 151.160],
   ["M9", 253.560, 139.160],
   ["M9", 253.560, 145.160],
   ["M9", 253.560, 151.160],
+  ["M9", 248.160, 139.160],
+  ["M9", 248.160, 145.160],
+  ["M9", 248.160, 151.160],
+  ["M9", 312.960, 139.160],
+  ["M9", 312.960, 145.160],
+  ["M9", 312.960, 151.160],
   ["M9", 307.560, 139.160],
   ["M9", 307.560, 145.160],
   ["M9", 307.560, 151.160],
+  ["M9", 302.160, 139.160],
+  ["M9", 302.160, 145.160],
+  ["M9", 302.160, 151.160],
+  ["M9", 366.960, 139.160],
+  ["M9", 366.960, 145.160],
+  ["M9", 366.960, 151.160],
   ["M9", 361.560, 139.160],
   ["M9", 361.560, 145.160],
   ["M9", 361.560, 151.160],
+  ["M9", 356.160, 139.160],
+  ["M9", 356.160, 145.160],
+  ["M9", 356.160, 151.160],
+  ["M9", 42.960, 193.160],
+  ["M9", 42.960, 199.160],
+  ["M9", 42.960, 205.160],
   ["M9", 37.560, 193.160],
   ["M9", 37.560, 199.160],
   ["M9", 37.560, 205.160],
+  ["M9", 32.160, 193.160],
+  ["M9", 32.160, 199.160],
+  ["M9", 32.160, 205.160],
+  ["M9", 96.960, 193.160],
+  ["M9", 96.960, 199.160],
+  ["M9", 96.960, 205.160],
   ["M9", 91.560, 193.160],
   ["M9", 91.560, 199.160],
   ["M9", 91.560, 205.160],
+  ["M9", 86.160, 193.160],
+  ["M9", 86.160, 199.160],
+  ["M9", 86.160, 205.160],
+  ["M9", 150.960, 193.160],
+  ["M9", 150.960, 199.160],
+  ["M9", 150.960, 205.160],
   ["M9", 145.560, 193.160],
   ["M9", 145.560, 199.160],
   ["M9", 145.560, 205.160],
+  ["M9", 140.160, 193.160],
+  ["M9", 140.160, 199.160],
+  ["M9", 140.160, 205.160],
+  ["M9", 204.960, 193.160],
+  ["M9", 204.960, 199.160],
+  ["M9", 204.960, 205.160],
   ["M9", 199.560, 193.160],
   ["M9", 199.560, 199.160],
   ["M9", 199.560, 205.160],
+  ["M9", 194.160, 193.160],
+  ["M9", 194.160, 199.160],
+  ["M9", 194.160, 205.160],
+  ["M9", 258.960, 193.160],
+  ["M9", 258.960, 199.160],
+  ["M9", 258.960, 205.160],
   ["M9", 253.560, 193.160],
   ["M9", 253.560, 199.160],
   ["M9", 253.560, 205.160],
+  ["M9", 248.160, 193.160],
+  ["M9", 248.160, 199.160],
+  ["M9", 248.160, 205.160],
+  ["M9", 312.960, 193.160],
+  ["M9", 312.960, 199.160],
+  ["M9", 312.960, 205.160],
   ["M9", 307.560, 193.160],
   ["M9", 307.560, 199.160],
   ["M9", 307.560, 205.160],
+  ["M9", 302.160, 193.160],
+  ["M9", 302.160, 199.160],
+  ["M9", 302.160, 205.160],
+  ["M9", 366.960, 193.160],
+  ["M9", 366.960, 199.160],
+  ["M9", 366.960, 205.160],
   ["M9", 361.560, 193.160],
   ["M9", 361.560, 199.160],
   ["M9", 361.560, 205.160],
+  ["M9", 356.160, 193.160],
+  ["M9", 356.160, 199.160],
+  ["M9", 356.160, 205.160],
+  ["M9", 42.960, 247.160],
+  ["M9", 42.960, 253.160],
+  ["M9", 42.960, 259.160],
   ["M9", 37.560, 247.160],
   ["M9", 37.560, 253.160],
   ["M9", 37.560, 259.160],
+  ["M9", 32.160, 247.160],
+  ["M9", 32.160, 253.160],
+  ["M9", 32.160, 259.160],
+  ["M9", 96.960, 247.160],
+  ["M9", 96.960, 253.160],
+  ["M9", 96.960, 259.160],
   ["M9", 91.560, 247.160],
   ["M9", 91.560, 253.160],
   ["M9", 91.560, 259.160],
+  ["M9", 86.160, 247.160],
+  ["M9", 86.160, 253.160],
+  ["M9", 86.160, 259.160],
+  ["M9", 150.960, 247.160],
+  ["M9", 150.960, 253.160],
+  ["M9", 150.960, 259.160],
   ["M9", 145.560, 247.160],
   ["M9", 145.560, 253.160],
   ["M9", 145.560, 259.160],
+  ["M9", 140.160, 247.160],
+  ["M9", 140.160, 253.160],
+  ["M9", 140.160, 259.160],
+  ["M9", 42.960, 301.160],
+  ["M9", 42.960, 307.160],
+  ["M9", 42.960, 313.160],
   ["M9", 37.560, 301.160],
   ["M9", 37.560, 307.160],
   ["M9", 37.560, 313.160],
+  ["M9", 32.160, 301.160],
+  ["M9", 32.160, 307.160],
+  ["M9", 32.160, 313.160],
+  ["M9", 96.960, 301.160],
+  ["M9", 96.960, 307.160],
+  ["M9", 96.960, 313.160],
   ["M9", 91.560, 301.160],
   ["M9", 91.560, 307.160],
   ["M9", 91.560, 313.160],
+  ["M9", 86.160, 301.160],
+  ["M9", 86.160, 307.160],
+  ["M9", 86.160, 313.160],
+  ["M9", 150.960, 301.160],
+  ["M9", 150.960, 307.160],
+  ["M9", 150.960, 313.160],
   ["M9", 145.560, 301.160],
   ["M9", 145.560, 307.160],
   ["M9", 145.560, 313.160],
+  ["M9", 140.160, 301.160],
+  ["M9", 140.160, 307.160],
+  ["M9", 140.160, 313.160],
+  ["M9", 42.960, 355.160],
+  ["M9", 42.960, 361.160],
+  ["M9", 42.960, 367.160],
   ["M9", 37.560, 355.160],
   ["M9", 37.560, 361.160],
   ["M9", 37.560, 367.160],
+  ["M9", 32.160, 355.160],
+  ["M9", 32.160, 361.160],
+  ["M9", 32.160, 367.160],
+  ["M9", 96.960, 355.160],
+  ["M9", 96.960, 361.160],
+  ["M9", 96.960, 367.160],
   ["M9", 91.560, 355.160],
   ["M9", 91.560, 361.160],
   ["M9", 91.560, 367.160],
+  ["M9", 86.160, 355.160],
+  ["M9", 86.160, 361.160],
+  ["M9", 86.160, 367.160],
+  ["M9", 150.960, 355.160],
+  ["M9", 150.960, 361.160],
+  ["M9", 150.960, 367.160],
   ["M9", 145.560, 355.160],
   ["M9", 145.560, 361.160],
-  ["M9", 145.560, 367.160]
+  ["M9", 145.560, 367.160],
+  ["M9", 140.160, 355.160],
+  ["M9", 140.160, 361.160],
+  ["M9", 140.160, 367.160]
 ]
-

@@ -447,7 +447,10 @@ dict for {owner iterms} $groups {
 
 # Bank taps
 # Each bank's two clock pins get a tap of their own beside them, padded like a register
-# tap, so that the bank is clocked at the common target together with the registers.
+# tap but aimed bank_lead ahead of the common target. The bank model asks for 50 ps of
+# hold at every corner, and with the banks at the target their address inputs missed
+# hold by 16 ps at FF on the extracted r05 top, while their setup slack is hundreds of ps.
+set bank_lead 30.0
 foreach bank $banks {
   set pins [list [$bank findITerm rclk] [$bank findITerm wclk]]
   set tap [centre $pins]
@@ -675,6 +678,8 @@ dict for {key head} $heads {
     dict set aims $head [list partitions [list [dict get $partition_pins $key]] [dict get $partitions $key]]
   } elseif {$key in $fabric_heads} {
     dict set aims $head [list fabric $sinks {}]
+  } elseif {[string match bank_* $key]} {
+    dict set aims $head [list registers $sinks [expr {$common_target - $bank_lead}]]
   } else {
     dict set aims $head [list registers $sinks $common_target]
   }
