@@ -150,3 +150,33 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r03_top_place.rst: r03_top_place.rst
 .. _r04_partitions_route.rst: r04_partitions_route.rst
 .. _r05_top_route.rst: r05_top_route.rst
+   * - r06a
+     - ``accel_sum``
+     - sign-off
+     - -10.0
+     - -10.0
+     - 9.1
+     - 0
+     - 0
+     - 53.8%
+     -
+   * - r06b
+     - ``accel_sum``
+     - sign-off, not taken to the top
+     - 9.7 (flow report)
+     - 0
+     - 9.8
+     - 0
+     - 0
+     -
+     -
+   * - r06
+     - ``accel_top``
+     - sign-off
+     - 21.0
+     - 0
+     - -10.0
+     - 0
+     - 0
+     -
+     -

@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r05_accel_top_final.png)
+![accel_top routed](runs/images/r06_accel_top_final.png)
 
-The picture is the routed top of run r05, drawn from its DEF by
+The picture is the routed top of run r06, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -20,52 +20,55 @@ the dedispersion engine.
 ## Targets and results
 
 The design is **not signed off**. Every level has been laid out to GDS and run
-through `signoff` once, in both modes. `accel_lane` gives SIGNOFF PASS;
-`accel_sum` is OPEN on four items and `accel_top` on the items listed in
-`signoff/pending`. The partition figures come from commit c9dba09 (flow) and
-the frozen RTL of 3fa7ec5, recorded in runs r04; the top's and the flat figures
-from commit 1aca944 (flow) with the same RTL and partitions, recorded in run r05.
+through `signoff` in full, in both modes. `accel_lane` gives SIGNOFF PASS
+(r04c, reproduced bit for bit in r06); `accel_sum` is OPEN on setup and slew;
+`accel_top` misses hold on scan paths, slew and IR drop, with each item and its
+figure in `signoff/pending`. The partition figures come from commit c9dba09
+(lane, r04c) and 1f3c23b (summing partition, r06a); the top's and the flat
+figures from commit 099c6c9, recorded in run r06 (runs/r06_second_pass.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +8.4 ps | r04c |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing -12.5 ps (5 endpoints) | r04c |
-| Clock skew inside a partition | at most 100 ps | lane 44.8 ps, summing 51.8 ps | r04c |
-| Lane utilization | 54% | 54.1% | r04c |
-| Summing partition utilization | 52% | 52.2% | r04c |
-| Static IR drop in a partition | at most 1% | lane 0.38%, summing 0.26% | r04c |
-| DRC and LVS, partitions | clean | clean (router 0, deck 0 beyond stock markers) | r04c |
-| Bench runs on RTL | all pass | 12 of 12 top, 2 of 2 lane, 3 of 3 summing | signoff `bench` |
-| Mutants caught, all modules / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 77% / 80% | signoff `mutants` |
-| RTL line / branch coverage | 90% / 90% | lane 99.0% / 97.9%, summing 99.4% / 99.3%, top 98.3% / 97.5% | signoff `coverage` |
+| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing -10.0 ps (1 endpoint), top +21.0 ps | r04c, r06 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.1 ps, top -10.0 ps at FF (22 scan endpoints) | r04c, r06 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 4, top 24 | r04c, r06 |
+| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 51.8 ps | own clock report |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r06, own checks |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 2.89%, VSS 2.25% | r04c, r06 |
+| DRC and LVS | clean | clean at every level | r04c, r06 |
+| Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
+| Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
+| RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
-The top (run r05) and the flat design, measured on the routed top with the
-routed partitions (`make own-checks` for the flat figures):
+The flat design, measured on the routed top with the routed partitions
+(`make own-checks`, run r06):
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Flat setup slack, func, SS | at least 0 | +11.0 ps | r05, flat timing |
-| Flat hold slack, SS and FF, both modes | at least 0 | -20.0 ps at FF in func (62 endpoints), -16.1 ps in shift | r05, flat timing |
-| Insertion delay, clk, flat | at most 600 ps | 526.7 ps (564.9 ps late with OCV) | r05, clock report |
-| Skew over all clk sinks, flat | at most 100 ps | 81.6 ps over 20,663 sinks | r05, clock report |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -31.8, -24.1, -19.8, -17.0 ps (u_lane0 to u_lane3) | r05, clock report |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | -9.8 ps | r05, clock report |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 3.5%, top 4.6%, flat 4.0% | r05, own checks |
-| SLVT share | at most 32% of cells | lane 0.3%, summing 0.7%, top 1.7%, flat 0.5% | r05, own checks |
-| Channels between partitions | at most 12 um | 10.4 um | r05, own checks |
-| Functional nets joining two partition pins | none | none | r05, own checks |
-| Scan shift through every chain | all chains | every chain of every level and of the assembled netlist | r05, `make scan-sim` |
-| Static IR drop at the top | at most 2% | VDD 3.6%, VSS 3.0% | r05, signoff `ir` |
+| Target | Limit | Measured |
+|---|---|---|
+| Insertion delay, clk, flat | at most 600 ps | 549.5 ps (587.5 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 92.8 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | +0.8, -11.8, -3.2, -4.7 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +8.6 ps |
+| Flat setup slack, func, SS | at least 0 | -7.2 ps (the summing partition's list enable) |
+| Flat hold slack, SS and FF, both modes | at least 0 | -15.4 ps at FF in func (24 endpoints, top scan and port paths), -10.2 ps in shift |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.4%, flat 5.3% |
+| SLVT share | at most 32% of cells | flat 0.4% |
+| Channels between partitions | at most 12 um | 10.4 um |
+| Functional nets joining two partition pins | none | none |
+| Scan shift through every chain | all chains | all, every level and assembled |
+| Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
 
-The top's `signoff` run passes DRC and LVS and misses hold, slew, IR drop, the
-RTL comparison, the gate-level runs and one equivalence item; each stands with
-its figure and cause in `signoff/pending`, with the flat-timing and clock-pin
-misses.
+Every clock target is met in all four lane instances. The open items are the
+top's hold on scan hops and scan_in ports, slew on long top nets, the top's IR
+drop, and the summing partition's setup and slew; `signoff/pending` gives each.
+The RTL comparison at the top stays open on a limit of the command (a 'tool:'
+row): `[[inserted]]` names only ports, so the eight `u_lane0` scan inputs that
+the scan stage stitches cannot be named; the equivalence of the final netlist
+with the stitched one and the scan shift simulation stand in.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
-that passes through an SRAM is an estimate. Open items are listed in
-`signoff/pending`, and the run records in `runs/` give each figure's run.
+that passes through an SRAM is an estimate.
 
 ## RTL freeze
 
