@@ -40,6 +40,19 @@ PLACE_DENSITY := 0.60
 ROUTE_MARGINS_accel_lane := HOLD_MARGIN=10 SLEW_MARGIN=0
 ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
 ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
+
+# ECO on the routed database (flow/eco.tcl), with its margins over the extracted
+# parasitics: hold and setup in ps, slew in percent of the limit. A level without
+# them goes from routing to the finish stage; the lane met sign-off so. Both levels
+# route again in full from their guides, since keeping the untouched wires left the
+# router without an access point on one pin (DRT-1231) at both levels in r07's trials.
+# The ECO runs on eight threads at every level.
+THREADS_ECO := 8
+ECO_accel_sum := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
+ECO_accel_top := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=30 ECO_REROUTE=all
+ROUTED_accel_lane := route
+ROUTED_accel_sum := eco
+ROUTED_accel_top := eco
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Kit views
@@ -56,6 +69,7 @@ OUTPUT_gplace := 3_1_gplace.odb
 OUTPUT_place := 3_place.odb
 OUTPUT_cts := 4_cts.odb
 OUTPUT_route := 5_route.odb
+OUTPUT_eco := 5_3_eco.odb
 OUTPUT_finish := 6_final.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) stage before, $(4) input files,
@@ -74,6 +88,7 @@ $(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2))
 endef
 
 OPENROAD = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
+OPENROAD_ECO = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_ECO) openroad -threads $(THREADS_ECO) -no_init -exit
 FLOW_TCL := flow/platform.tcl
 
 define partition
@@ -105,8 +120,12 @@ $(call stage,$(1),cts,place,flow/cts.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREA
 $(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)) $(ROUTE_MARGINS_$(1)),\
   CORNERS="ss ff" $(ROUTE_MARGINS_$(1)) $(OPENROAD) flow/route.tcl)
 
-$(call stage,$(1),finish,route,flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
-  CORNERS="ss ff" $(OPENROAD) flow/finish.tcl && \
+$(call stage,$(1),eco,route,flow/eco.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_ECO) $(ECO_$(1)),\
+  CORNERS="ss ff" $(ECO_$(1)) ECO_STEP=extract $(call OPENROAD_ECO,$(1)) flow/eco.tcl && \
+  CORNERS="ss ff" $(ECO_$(1)) ECO_STEP=repair $(call OPENROAD_ECO,$(1)) flow/eco.tcl)
+
+$(call stage,$(1),finish,$(ROUTED_$(1)),flow/finish.tcl flow/gds.sh flow/layout_image.py $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+  CORNERS="ss ff" ROUTED_DB=$(OUTPUT_$(ROUTED_$(1))) $(OPENROAD) flow/finish.tcl && \
   flow/gds.sh $(BUILD)/$(1) $(1) "$(PARTITION_LEFS)" "$(CELL_GDS)" && \
   $(PYTHON) flow/layout_image.py $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.png $(PARTITION_LEFS))
 endef
@@ -189,8 +208,12 @@ $(eval $(call stage,$(TOP),route,cts,flow/route.tcl $(TOP_FLOW) $(SDC_accel_top)
   CORNERS="ss ff" $(ROUTE_MARGINS_$(TOP)) $(OPENROAD_TOP) flow/route.tcl))
 
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
-$(eval $(call stage,$(TOP),finish,route,flow/finish.tcl flow/gds.sh flow/top/layout_image.py $(TOP_FLOW) $(SDC_accel_top) $(PARTITION_GDS),THREADS=$(THREADS_$(TOP)),\
-  CORNERS="ss ff" $(OPENROAD_TOP) flow/finish.tcl && \
+$(eval $(call stage,$(TOP),eco,route,flow/eco.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_ECO) $(ECO_$(TOP)),\
+  CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=extract VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl && \
+  CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=repair VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl))
+
+$(eval $(call stage,$(TOP),finish,$(ROUTED_$(TOP)),flow/finish.tcl flow/gds.sh flow/top/layout_image.py $(TOP_FLOW) $(SDC_accel_top) $(PARTITION_GDS),THREADS=$(THREADS_$(TOP)),\
+  CORNERS="ss ff" ROUTED_DB=$(OUTPUT_$(ROUTED_$(TOP))) $(OPENROAD_TOP) flow/finish.tcl && \
   flow/gds.sh $(BUILD)/$(TOP) $(TOP) "$(TOP_LEFS)" "$(CELL_GDS) $(PARTITION_GDS)" && \
   $(PYTHON) flow/top/layout_image.py $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/6_final.png $(TOP_LEFS)))
 

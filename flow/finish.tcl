@@ -1,6 +1,7 @@
 # Fill, hand-off views and extracted timing of a routed level
 source flow/platform.tcl
-read_db $build_dir/5_route.odb
+# ROUTED_DB names the routed database: the route stage's, or the ECO stage's after it.
+read_db $build_dir/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

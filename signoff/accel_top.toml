@@ -77,10 +77,10 @@ reason = "the slave answers NONSEQ and SEQ alike and reads only htrans[1], as th
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8"
+reason = "scan flops are swapped in after synthesis, and the top's flops are stitched ahead of the partitions on chains 0 to 7 and into chain 8, so u_lane0's scan inputs, which carry shift data only, come from the top's last flop of each chain rather than from the scan_in port"
 
 # Supply sources: a regular bump array, each rail's bumps 54 um apart and 16 um wide,
 # fed at three points on each M9 strap under each bump. flow/top/bumps.tcl writes these

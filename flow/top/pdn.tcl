@@ -45,7 +45,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Sample banks
 # Their supply pins are M4 rails across the whole macro. Own M5 straps, 2.4 um apart,
 # drop onto them on every bank, whatever the core grid's offset over it.
-define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -halo $bank_halo
+# The core grid gives way to them only within 1 um of a bank, half the rows' halo, so
+# that a core M5 strap that lands at a row's first site next to a bank is kept. With
+# the rows' halo, the strap next to u_bank7's east edge was cut over the bank's height
+# and the rows there were fed from one side only, 5.4 um away: r06's worst static drop
+# (2.9% on VDD at its clock and hold buffers, against 1.8% anywhere else).
+define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -halo 1.0
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
