@@ -11,18 +11,18 @@ accel_lane,setup_slack_ns,0.066079
 accel_lane,synth_cells,27334
 accel_lane,timed_endpoints,15004
 accel_lane,wire_length_um,176726
-accel_sum,cell_area_um2,5054.81
+accel_sum,cell_area_um2,5055.66
 accel_sum,core_area_um2,20015.4
 accel_sum,die_area_um2,21256.5
 accel_sum,excepted_endpoints,0
 accel_sum,exceptions,1
-accel_sum,hold_slack_ns,0.009097
+accel_sum,hold_slack_ns,0.008998
 accel_sum,period_ns,1
-accel_sum,power_mw,52.9588
-accel_sum,setup_slack_ns,-0.009962
+accel_sum,power_mw,52.9568
+accel_sum,setup_slack_ns,0.00963
 accel_sum,synth_cells,33791
 accel_sum,timed_endpoints,17772
-accel_sum,wire_length_um,273409
+accel_sum,wire_length_um,273373
 accel_top,bench_pass_cycles,4686
 accel_top,cell_area_um2,2888.23
 accel_top,core_area_um2,166181
