@@ -134,22 +134,6 @@ stopped before global routing.
      -
      -
      -
-
-Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
-finish stage's extracted report; its hold figure and the flat ones are from
-``signoff run`` and ``make own-checks``. Records:
-
-- r01, sizing of the lane: `r01_sizing.rst`_
-- r02, placement of the partitions: `r02_partitions_place.rst`_
-- r03, placement of the top: `r03_top_place.rst`_
-- r04, clock trees, routing and sign-off of the partitions: `r04_partitions_route.rst`_
-- r05, the top's clock tree, routing, sign-off and flat timing: `r05_top_route.rst`_
-
-.. _r01_sizing.rst: r01_sizing.rst
-.. _r02_partitions_place.rst: r02_partitions_place.rst
-.. _r03_top_place.rst: r03_top_place.rst
-.. _r04_partitions_route.rst: r04_partitions_route.rst
-.. _r05_top_route.rst: r05_top_route.rst
    * - r06a
      - ``accel_sum``
      - sign-off
@@ -180,3 +164,53 @@ finish stage's extracted report; its hold figure and the flat ones are from
      - 0
      -
      -
+   * - r07
+     - ``accel_sum``
+     - ECO, GDS, sign-off (PASS)
+     - +9.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 53.8%
+     - 40,554 (signoff's placed_cells count)
+   * - r07
+     - ``accel_top``
+     - ECO, GDS, sign-off
+     - -102.0
+     - -2,692
+     - met
+     - 0
+     - 0
+     -
+     - 22,498 (own SLVT check's count)
+   * - r07
+     - flat
+     - extracted timing
+     - -85.1
+     - -1,999
+     - +0.9
+     -
+     -
+     -
+     -
+
+Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
+finish stage's extracted report; its hold figure and the flat ones are from
+``signoff run`` and ``make own-checks``. Records:
+
+- r01, sizing of the lane: `r01_sizing.rst`_
+- r02, placement of the partitions: `r02_partitions_place.rst`_
+- r03, placement of the top: `r03_top_place.rst`_
+- r04, clock trees, routing and sign-off of the partitions: `r04_partitions_route.rst`_
+- r05, the top's clock tree, routing, sign-off and flat timing: `r05_top_route.rst`_
+- r06, second pass on the summing partition and the top: `r06_second_pass.rst`_
+- r07, ECO stage on both, top rebuilt on the new summing partition: `r07_eco.rst`_
+
+.. _r01_sizing.rst: r01_sizing.rst
+.. _r02_partitions_place.rst: r02_partitions_place.rst
+.. _r03_top_place.rst: r03_top_place.rst
+.. _r04_partitions_route.rst: r04_partitions_route.rst
+.. _r05_top_route.rst: r05_top_route.rst
+.. _r06_second_pass.rst: r06_second_pass.rst
+.. _r07_eco.rst: r07_eco.rst
