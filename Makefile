@@ -297,11 +297,31 @@ handoff: layout views $(TOP_VIEW_FILES)
 	@ls -l $(HANDOFF)/*
 
 # Full sign-off from a clean checkout: every level to GDS, the command in every mode at
-# every level, and the project's own scripts. A level that fails does not stop the others.
-signoff: handoff
+# every level, and the project's own scripts. Each level's sign-off starts as soon as
+# its own layout is done (the top's also needs the partition views), so that with -j
+# a partition's sign-off runs while the other levels are still being built. A level
+# that fails does not stop the others: each run's exit status is kept and judged at
+# the end. SIGNOFF_FLAGS passes options such as --record to every run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_NEEDS_accel_lane := finish-accel_lane
+SIGNOFF_NEEDS_accel_sum := finish-accel_sum
+SIGNOFF_NEEDS_$(TOP) := finish-$(TOP) $(VIEW_FILES)
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $(SIGNOFF_NEEDS_$(1))
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/$(1).status
+	@echo "$(1): signoff run"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  echo $$$$? > $(BUILD)/signoff/$(1).status
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+signoff: handoff $(foreach level,$(LEVELS),signoff-$(level))
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  result=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "$$level: signoff run exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	$(MAKE) scan-sim reset-sim own-checks || status=1; \
 	exit $$status

@@ -106,7 +106,7 @@ needs Rumur (Debian package `rumur`).
 | `make check-floorplan` | floorplan and scan targets of every placed level |
 | `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics (summing partition and top), fill, extraction and GDS |
 | `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` at every level and the project's own scripts below; it takes several hours |
+| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it takes several hours. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
 | `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area, SLVT share, utilization, channel widths and partition-to-partition nets |
 | `make scan-sim-selftest`, `make own-checks-selftest` | the same scripts on deliberately broken inputs, where each must fail |
