@@ -36,7 +36,8 @@ PLACE_DENSITY := 0.60
 
 # Route-stage margins over the global-route estimates: hold and setup in ps (setup 5
 # unless given), slew in percent of the limit, and a fanout bound where given. The lane
-# met sign-off with the first pass's margins.
+# met sign-off with the first pass's margins. The top's settings file adds a wire length
+# bound and reads the port budgets again on parasitics, at this stage and at the ECO.
 ROUTE_MARGINS_accel_lane := HOLD_MARGIN=10 SLEW_MARGIN=0
 ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
 ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15

@@ -6,6 +6,9 @@
 # ECO_SLEW_MARGIN in %), legalizes only the cells it added or resized, and routes
 # again only the nets whose pins changed. Every other net keeps its wires.
 source flow/platform.tcl
+if {$level eq "accel_top"} {
+  source flow/top/settings.tcl
+}
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 load_constraints
@@ -48,6 +51,19 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
+}
+
+# Port budgets count from the register nearest the mean clock arrival, and the SDC picks
+# it when it is read. Read before the parasitics, it picks by the tree's arrivals on bare
+# pins: on r07's top that was u_spec_stage1's register, with the extracted parasitics
+# u_cdc's, and sign-off chose a third one. With budgets_after_parasitics set (the top's
+# settings) the SDC is read again here, so that the repairs judge the ports against the
+# register that the extracted tree makes nearest the mean.
+if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
+  array unset ::clock_arrival::chosen
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  puts "port budgets counted from [array names ::clock_arrival::chosen]"
 }
 
 proc report_state {file title} {
@@ -97,6 +113,14 @@ unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
+
+# Slew once more (eco_slew_after_hold in the top's settings): a hold buffer adds its
+# input to a net that the first repair judged without it. On r07's top the two pins that
+# missed the slew limit at sign-off were drivers of long nets to the lanes.
+if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
+  repair_design -slew_margin $slew_margin
+}
+report_state $report_file "after the repairs (nets that the repairs changed have no parasitics)"
 
 # Only new and resized cells move: the others are locked while they are legalized.
 set locked {}

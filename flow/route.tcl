@@ -1,5 +1,8 @@
 # Global route, repair on its parasitics, detailed route
 source flow/platform.tcl
+if {$level eq "accel_top"} {
+  source flow/top/settings.tcl
+}
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 load_constraints
@@ -18,6 +21,19 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 
+# Port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read, here before any parasitics. With BUDGETS_AFTER_PARASITICS=1
+# it is read again on the global-route parasitics, so that the repairs judge the ports
+# against a register near the mean of the routed tree. On r07's top, read first, it
+# picked a u_spec_stage1 register; on extracted parasitics the pick was u_cdc's. The
+# top sets it in its settings; the partitions met sign-off in r07 without it.
+if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
+  array unset ::clock_arrival::chosen
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  puts "port budgets counted from [array names ::clock_arrival::chosen]"
+}
+
 # Repair on global-route parasitics
 # Setup is repaired with scan_en held at 0, hold with it free, as after the tree.
 # Extraction after detailed routing gives faster data wires than these estimates, so
@@ -33,7 +49,15 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 if {[info exists ::env(MAX_FANOUT)]} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]
 }
-repair_design -slew_margin $slew_margin
+# A wire length bound (max_wire_length in um, in the top's settings) buffers long nets
+# whatever their estimate says. On r07's top the two pins that missed the slew limit at sign-off drove nets of
+# 165 and 228 um to the lanes, whose extracted load grew from 21 to 39 fF and from 44
+# to 56 fF when the ECO routed the level again.
+if {[info exists max_wire_length]} {
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+} else {
+  repair_design -slew_margin $slew_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt

@@ -306,10 +306,27 @@ dict for {name budget} $partitions {
   }
 }
 
+# Candidate output registers
+# The database keeps the brackets of the register names escaped. cand_ready goes straight to the load enable of the cand_out registers (the plan's
+# rule), and its input budget counts from a register at the mean arrival. Its setup
+# paths end at cand_data and cand_valid, whose hold slack from the port is wide, and its
+# hold-critical short paths end at the read pointer and count. On r07's top the cand_data
+# registers were clocked 40 ps before the mean at SS and the port's worst setup path
+# missed by 102 ps. These registers get taps of their own aimed cand_lag after the
+# common target; their outputs leave through the 500 ps output budget with over 250 ps
+# to spare on r07, and the short paths keep their registers at the target.
+set cand_lag 30.0
+set cand_out_registers 0
+
 set groups {}
 foreach iterm $flop_pins {
   set inst [$iterm getInst]
   set owner hub
+  if {[regexp {^u_cand/cand_(data\\?\[\d+\\?\]|valid)\$} [$inst getName]]} {
+    dict lappend groups cand_out $iterm
+    incr cand_out_registers
+    continue
+  }
   if {[dict exists $reached [$inst getName]]} {
     set lanes [lsearch -all -inline -not [dict keys [dict get $reached [$inst getName]]] u_sum]
     if {[llength $lanes] == 1} {
@@ -322,6 +339,9 @@ foreach iterm $flop_pins {
 }
 foreach owner [lsort [dict keys $groups]] {
   puts [format "clock group %-8s %4d registers" $owner [llength [dict get $groups $owner]]]
+}
+if {$cand_out_registers != 65} {
+  error "expected the 65 cand_out registers (cand_data and cand_valid), found $cand_out_registers"
 }
 
 # Every sink is taken off the port's net, and the structure below hangs it on again.
@@ -680,6 +700,8 @@ dict for {key head} $heads {
     dict set aims $head [list fabric $sinks {}]
   } elseif {[string match bank_* $key]} {
     dict set aims $head [list registers $sinks [expr {$common_target - $bank_lead}]]
+  } elseif {[string match tap_cand_out_* $key]} {
+    dict set aims $head [list registers $sinks [expr {$common_target + $cand_lag}]]
   } else {
     dict set aims $head [list registers $sinks $common_target]
   }

@@ -281,6 +281,48 @@ place_pin_row {scan_en scan_in[*] scan_out[*]} 0 $ahb_top 0 $west_top east
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# Rows east of the banks
+# A bank has every pin on its west edge, so the rows to its east need no room for pin
+# access and come to bank_east_gap of it instead of the halo. With the halo, the core's
+# M5 pair east of u_bank7 fell 0.07 um short of the rows and their rails were fed from
+# the next pair 5.4 um away: r07's worst static drop, 2.08% on VSS at a clock buffer
+# there, against 1.8% anywhere else. The gap keeps the rows clear of the bank grid's
+# 1 um halo, inside which the core grid gives way to the bank's own straps.
+set bank_east_gap 1.2
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved_rows 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set box [$bank getBBox]
+  set halo_end [expr {[$box xMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
+  set gap_end [expr {[$box xMax] + round($bank_east_gap * [$block getDbUnitsPerMicron])}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin]} {
+      continue
+    }
+    set start [$row_box xMin]
+    if {$start < $halo_end || $start >= $halo_end + $site_width} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set extra [expr {($start - $gap_end) / $site_width}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set count [expr {[$row getSiteCount] + $extra}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$x - $extra * $site_width}] $y $orient HORIZONTAL $count $site_width
+    incr moved_rows
+  }
+}
+puts "rows brought to $bank_east_gap um east of a bank: $moved_rows"
+if {$moved_rows == 0} {
+  error "no row starts at the halo east of a bank"
+}
+
 # Ties
 # Each constant input gets its own tie cell next to it.
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
