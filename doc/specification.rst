@@ -770,7 +770,8 @@ goes straight into the hub. The crossbar returns 64 bits to each lane, north to
 ``u_lane0`` and ``u_lane1`` and east along the notch's south edge to ``u_lane2`` and
 ``u_lane3``. Each lane's spectrum bus is registered in the hub, with credits,
 before it goes on to ``u_sum``, because ``u_lane3`` is about 250 µm from ``u_sum``.
-The candidate and AHB-Lite pins are on the west edge, and ``clk`` enters mid-south
+The candidate and AHB-Lite pins are on the west edge, with ``cand_ready`` and
+``cand_valid`` in the middle of the candidate pins, and ``clk`` enters mid-south
 in the channel between ``u_sum`` and ``u_lane2``. Plain channels between partitions
 are 10 µm, inside the limit of 12 µm.
 

@@ -220,6 +220,11 @@ proc place_pin_row {patterns x0 y0 x1 y1 inward} {
   if {[llength $names] == 0} {
     error "no ports match $patterns"
   }
+  place_pins $names $x0 $y0 $x1 $y1 $inward
+}
+
+# The named ports in the order given, evenly along the line from (x0, y0) to (x1, y1)
+proc place_pins {names x0 y0 x1 y1 inward} {
   set count [llength $names]
   set upright [expr {$inward in {east west}}]
   set layer [expr {$upright ? "M4" : "M5"}]
@@ -270,7 +275,16 @@ place_pin_row rst_n [expr {$channel_middle + 2}] 0 [expr {$channel_middle + 2}] 
 set west_top [expr {$half_height - $die_margin}]
 set candidate_top [expr {$sum_y + $sum_height}]
 set ahb_top [expr {$candidate_top + 0.6 * ($west_top - $candidate_top)}]
-place_pin_row {cand_*} 0 $die_margin 0 $candidate_top east
+# cand_ready and cand_valid sit mid-row, between cand_data[31] and cand_data[32]:
+# cand_ready drives the load enable of all 65 cand_out registers, and at the row's end
+# (r07) its input buffer stood 110 um of wire from that logic, on a path that missed
+# setup by 102 ps.
+set cand_data_ports [port_names {cand_data[*]}]
+if {[llength $cand_data_ports] != 64} {
+  error "expected 64 cand_data ports, found [llength $cand_data_ports]"
+}
+place_pins [concat [lrange $cand_data_ports 0 31] cand_ready cand_valid [lrange $cand_data_ports 32 end]] \
+  0 $die_margin 0 $candidate_top east
 place_pin_row {hsel haddr[*] htrans[*] hwrite hsize[*] hready hclk hresetn hwdata[*] hrdata[*]
   hreadyout hresp} 0 $candidate_top 0 $ahb_top east
 place_pin_row {scan_en scan_in[*] scan_out[*]} 0 $ahb_top 0 $west_top east
