@@ -295,21 +295,36 @@ place_pin_row {scan_en scan_in[*] scan_out[*]} 0 $ahb_top 0 $west_top east
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# Rows east of the banks
-# A bank has every pin on its west edge, so the rows to its east need no room for pin
-# access and come to bank_east_gap of it instead of the halo. With the halo, the core's
-# M5 pair east of u_bank7 fell 0.07 um short of the rows and their rails were fed from
-# the next pair 5.4 um away: r07's worst static drop, 2.08% on VSS at a clock buffer
-# there, against 1.8% anywhere else. The gap keeps the rows clear of the bank grid's
-# 1 um halo, inside which the core grid gives way to the bank's own straps.
+# Rows east of the bank row
+# A bank has every pin on its west edge, so the rows to the east of the last bank need
+# no room for pin access and come to bank_east_gap of it instead of the halo. With the
+# halo, the core's M5 pair east of u_bank7 fell 0.07 um short of the rows and their
+# rails were fed from the next pair 5.4 um away: r07's worst static drop, 2.08% on VSS
+# at a clock buffer there, against 1.8% anywhere else. The gap keeps the rows clear of
+# the bank grid's 1 um halo, inside which the core grid gives way to the bank's own
+# straps. The channels between banks keep the halo: with the gap there too (r08's
+# first floorplan), a core strap fell inside the rows between u_bank6 and u_bank7, the
+# grid then dropped the strap that it adds mid-channel, and the placed estimate of the
+# drop there rose to 1.34%, over r07's 1.13% anywhere.
 set bank_east_gap 1.2
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved_rows 0
+set bank_boxes {}
 foreach bank [$block getInsts] {
-  if {[[$bank getMaster] getName] ne "fakeregfile_64x64"} {
+  if {[[$bank getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend bank_boxes [$bank getBBox]
+  }
+}
+foreach box $bank_boxes {
+  set open 1
+  foreach other $bank_boxes {
+    if {[$other xMin] > [$box xMax] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      set open 0
+    }
+  }
+  if {!$open} {
     continue
   }
-  set box [$bank getBBox]
   set halo_end [expr {[$box xMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
   set gap_end [expr {[$box xMax] + round($bank_east_gap * [$block getDbUnitsPerMicron])}]
   foreach row [$block getRows] {
@@ -332,9 +347,9 @@ foreach bank [$block getInsts] {
     incr moved_rows
   }
 }
-puts "rows brought to $bank_east_gap um east of a bank: $moved_rows"
+puts "rows brought to $bank_east_gap um east of the last bank: $moved_rows"
 if {$moved_rows == 0} {
-  error "no row starts at the halo east of a bank"
+  error "no row starts at the halo east of the last bank"
 }
 
 # Ties
