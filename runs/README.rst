@@ -194,6 +194,46 @@ stopped before global routing.
      -
      -
      -
+   * - r08
+     - ``accel_lane``
+     - release run, sign-off (PASS)
+     - +66.1
+     - 0
+     - +2.6
+     - none reported
+     - 0
+     - 54.1%
+     - 31,674
+   * - r08
+     - ``accel_sum``
+     - release run, sign-off (PASS)
+     - +9.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 53.8%
+     - 40,554 (signoff's placed_cells count)
+   * - r08
+     - ``accel_top``
+     - release run, sign-off
+     - @@SETUP@@
+     - @@TNS@@
+     - @@HOLD@@
+     - 0
+     - 0
+     -
+     - @@CELLS@@
+   * - r08
+     - flat
+     - extracted timing
+     - @@FSETUP@@
+     - @@FTNS@@
+     - @@FHOLD@@
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -206,6 +246,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r05, the top's clock tree, routing, sign-off and flat timing: `r05_top_route.rst`_
 - r06, second pass on the summing partition and the top: `r06_second_pass.rst`_
 - r07, ECO stage on both, top rebuilt on the new summing partition: `r07_eco.rst`_
+- r08, release run from a clean checkout, top rebuilt for its r07 misses: `r08_release.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -214,3 +255,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r05_top_route.rst: r05_top_route.rst
 .. _r06_second_pass.rst: r06_second_pass.rst
 .. _r07_eco.rst: r07_eco.rst
+.. _r08_release.rst: r08_release.rst

@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r07_accel_top_final.png)
+![accel_top routed](runs/images/r08_accel_top_final.png)
 
-The picture is the routed top of run r07, drawn from its DEF by
+The picture is the routed top of run r08, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -19,56 +19,31 @@ the dedispersion engine.
 
 ## Targets and results
 
-The design is **not signed off**. Every level has been laid out to GDS and run
-through `signoff` in full, in both modes. `accel_lane` and `accel_sum` give
-SIGNOFF PASS (lane r04c, run again at commit 10c49f6 with the same result;
-summing partition r07). `accel_top` closes hold at every corner and the RTL
-comparison, and misses setup on the `cand_ready` input paths, slew on two pins
-and static drop on VSS, with each item and its figure in `signoff/pending`.
-The lane's figures come from commit c9dba09 (r04c), the summing partition's from
-commit 4471618 (r07), and the top's and the flat figures from commit 4471618,
-recorded in run r07 (runs/r07_eco.rst).
+The design is **not signed off**. Run r08 is the first release run: `make -j3
+signoff` from a fresh clone with an empty build folder, which built every level
+to GDS and ran `signoff` in full, in both modes, at every level
+(runs/r08_release.rst says how the clone was moved to later commits of the
+top's flow on the way). `accel_lane` and `accel_sum` give SIGNOFF PASS, with
+exactly the figures of their earlier runs (lane r04c, summing partition r07).
+`accel_top` @@TOPVERDICT@@ Each open item and its figure is in `signoff/pending`.
+The figures below come from commit 65d28c6 (run r08), the
+flat ones as noted.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top -102.0 ps (49 endpoints, the worst on `cand_ready` paths) | r04c, r07 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top met at every corner | r04c, r07 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 2 | r04c, r07 |
+| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top @@TOPSETUP@@ | r08 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top @@TOPHOLD@@ | r08 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top @@TOPSLEW@@ | r08 |
 | Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r07 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r07, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 2.08% | r04c, r07 |
-| DRC and LVS | clean | clean at every level | r04c, r07 |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r08, own checks |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top @@TOPIR@@ | r08 |
+| DRC and LVS | clean | @@DRC@@ | r08 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
-The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r07):
-
-| Target | Limit | Measured |
-|---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 540.9 ps (580.3 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 76.3 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -9.1, -7.9, -2.2, -0.3 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +0.6 ps |
-| Flat setup slack, func, SS | at least 0 | -85.1 ps (35 endpoints, the ten worst the top's `cand_ready` paths) |
-| Flat hold slack, SS and FF, both modes | at least 0 | met: 11.2 ps at SS, 0.9 ps at FF |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.7%, flat 5.4% |
-| SLVT share | at most 32% of cells | flat 0.4% |
-| Channels between partitions | at most 12 um | 10.4 um |
-| Functional nets joining two partition pins | none | none |
-| Scan shift through every chain | all chains | all, every level and assembled |
-| Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
-
-Every clock target is met in all four lane instances, and flat hold is met
-across both levels. The open items are the top's setup on the `cand_ready`
-input paths (its stem carries hold buffers, and the SDC times the port from a
-register that the tree clocks 57 ps after the `cand_data` registers), slew on two
-top pins, the VSS drop at one row end beside `u_bank7`, and the reset
-simulation's one unknown cycle; `signoff/pending` gives each. The RTL comparison
-at the top now passes: `[[inserted]]` holds the `u_lane0` scan inputs, which
-carry shift data only, at 0.
+@@FLAT@@
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
