@@ -217,19 +217,19 @@ stopped before global routing.
    * - r08
      - ``accel_top``
      - release run, sign-off
-     - @@SETUP@@
-     - @@TNS@@
-     - @@HOLD@@
+     - -68.2
+     - -242
+     - -10.0
      - 0
      - 0
      -
-     - @@CELLS@@
+     - 22,777 (own SLVT check's count)
    * - r08
      - flat
      - extracted timing
-     - @@FSETUP@@
-     - @@FTNS@@
-     - @@FHOLD@@
+     - -51.0
+     - -147
+     - -10.0
      -
      -
      -

@@ -190,9 +190,41 @@ the ECO routed again after judging it on the earlier wires.
 Flat timing and clocks
 ----------------------
 
-TODO
+``make scan-sim reset-sim own-checks`` ran in the clone once the top's layout
+was done, beside the top's sign-off. ``make`` stops at its first failing goal,
+and ``reset-sim`` fails (below), so ``make own-checks`` was started again on
+its own. On the final netlists and SPEF of every level:
+
+::
+
+  PASS clk insertion: 544.4 ps from the top's clk pin, 583.3 ps late with OCV (limit 600 ps)
+  PASS clk skew: 79.2 ps over 20655 sinks, 465.2 to 544.4 ps (limit 100 ps)
+  PASS hclk insertion: 172.5 ps, skew 19.3 ps over 670 sinks
+  PASS u_lane0 clock pin: 240.0 ps, budget 246.0 ps, off by -6.0 ps (limit 20 ps)
+  PASS u_lane1 clock pin: 243.2 ps, budget 246.0 ps, off by -2.8 ps (limit 20 ps)
+  PASS u_lane2 clock pin: 243.8 ps, budget 246.0 ps, off by -2.2 ps (limit 20 ps)
+  PASS u_lane3 clock pin: 242.3 ps, budget 246.0 ps, off by -3.7 ps (limit 20 ps)
+  PASS u_sum clock pin: 314.0 ps, budget 309.0 ps, off by +5.0 ps (limit 20 ps)
+  PASS skew inside the partitions: lane 59.2 ps, summing 37.3 ps
+
+  func SS   setup WNS -51.0 ps (4 endpoints, cand_ready to u_cand/cand_data)   hold WNS 5.1 ps
+  func FF   setup WNS 165.0 ps             hold WNS -10.0 ps (2 endpoints)
+  shift SS  setup WNS 321.6 ps             hold WNS 11.4 ps
+  shift FF  setup WNS 568.4 ps             hold WNS -10.0 ps (1 endpoint)
+
+  hold buffers: lane 4.01%, summing 9.13%, top 6.26%, flat 5.30% (limit 10%)
+  utilization: lane 54.1%, summing 53.8%; SLVT flat 0.5%; channels 10.37 um; no partition-to-partition net
+
+The flat hold misses at FF are the top's bank input (``u_ingest/write_data[31]``
+to ``u_bank3``, -10.0 ps) and, in the functional mode, ``scan_in[0]`` to
+``u_cand/cand_data[5]`` (-1.1 ps), a scan input into one of the registers
+whose clock is now 30 ps later. Every clock target is met in all four lane
+instances.
 
 Scan and reset simulations
 --------------------------
 
-TODO
+``make scan-sim`` passed every chain of every level and of the assembled
+netlist. ``make reset-sim`` passed both partitions; in the assembled netlist
+``hreadyout`` is unknown in one cycle, four cycles before the fabric reset's
+release, as in r06 and r07, and the miss stays listed.

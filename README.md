@@ -25,25 +25,47 @@ to GDS and ran `signoff` in full, in both modes, at every level
 (runs/r08_release.rst says how the clone was moved to later commits of the
 top's flow on the way). `accel_lane` and `accel_sum` give SIGNOFF PASS, with
 exactly the figures of their earlier runs (lane r04c, summing partition r07).
-`accel_top` @@TOPVERDICT@@ Each open item and its figure is in `signoff/pending`.
-The figures below come from commit 65d28c6 (run r08), the
-flat ones as noted.
+`accel_top` gives SIGNOFF OPEN: setup at SS misses on nine endpoints (the five reported are `cand_ready` input paths) and hold at FF on one bank input; slew and static drop, open in r07, now pass. Each open item and its figure is in `signoff/pending`.
+Every figure below comes from commit 65d28c6 (run r08).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top @@TOPSETUP@@ | r08 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top @@TOPHOLD@@ | r08 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top @@TOPSLEW@@ | r08 |
-| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r07 |
+| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top -68.2 ps (9 endpoints; the five reported on `cand_ready` paths) | r08 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top -10.0 ps at FF on 1 endpoint (a bank input), met at SS | r08 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r08 |
+| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r08 |
 | Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r08, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top @@TOPIR@@ | r08 |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r08 |
 | DRC and LVS | clean | @@DRC@@ | r08 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
-@@FLAT@@
+The flat design, measured on the routed top with the routed partitions
+(`make own-checks`, run r08):
+
+| Target | Limit | Measured |
+|---|---|---|
+| Insertion delay, clk, flat | at most 600 ps | 544.4 ps (583.3 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 79.2 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | -6.0, -2.8, -2.2, -3.7 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +5.0 ps |
+| Flat setup slack, func, SS | at least 0 | -51.0 ps (4 endpoints, all the top's `cand_ready` paths) |
+| Flat hold slack, SS and FF, both modes | at least 0 | met at SS (5.1 ps func, 11.4 ps shift); at FF -10.0 ps on the top's bank input, and -1.1 ps from `scan_in[0]` to `u_cand/cand_data[5]` in func |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.3%, flat 5.3% |
+| SLVT share | at most 32% of cells | flat 0.5% |
+| Channels between partitions | at most 12 um | 10.4 um |
+| Functional nets joining two partition pins | none | none |
+| Scan shift through every chain | all chains | all, every level and assembled |
+| Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
+
+Every clock target is met in all four lane instances. The open items are the
+top's setup on the `cand_ready` input paths (the stem and the `cand_data` D
+inputs carry hold buffers, 133 ps of the worst path at SS), hold at one bank
+write-data input after the ECO's second routing, the flat figures that follow
+from both, and the reset simulation's one unknown cycle; `signoff/pending` gives
+each. runs/r08_release.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
