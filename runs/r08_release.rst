@@ -144,7 +144,11 @@ markers. ``signoff run --record``, both modes:
   fail hold/shift/FF: the same endpoint, -0.009972 ns
   electrical: every item passes (no pin over the slew limit)
   ir: VDD 1.80%, VSS 1.72% (at most 2), worst at u_bank3
-  @@TOPREST@@
+  pass drc 3 of 3, lvs 7 of 7, routing, rtl 6 of 6, equiv, bench 16 of 16, gatesim 24 of 24, clocks, crossings, mutants
+  SIGNOFF FAIL accel_top (not signed off): 25 passed; failed: ir, electrical; open: slack
+
+``ir`` and ``electrical`` fail only on their ``pending`` rows, under which
+nothing fails any more; the rows are removed in this commit.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ Every figure below comes from commit 65d28c6 (run r08).
 | Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r08 |
 | Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r08, own checks |
 | Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r08 |
-| DRC and LVS | clean | @@DRC@@ | r08 |
+| DRC and LVS | clean | clean at every level (top DRC 5,759 s) | r08 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
