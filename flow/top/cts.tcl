@@ -307,15 +307,19 @@ dict for {name budget} $partitions {
 }
 
 # Candidate output registers
-# The database keeps the brackets of the register names escaped. cand_ready goes straight to the load enable of the cand_out registers (the plan's
-# rule), and its input budget counts from a register at the mean arrival. Its setup
-# paths end at cand_data and cand_valid, whose hold slack from the port is wide, and its
-# hold-critical short paths end at the read pointer and count. On r07's top the cand_data
-# registers were clocked 40 ps before the mean at SS and the port's worst setup path
-# missed by 102 ps. These registers get taps of their own aimed cand_lag after the
-# common target; their outputs leave through the 500 ps output budget with over 250 ps
-# to spare on r07, and the short paths keep their registers at the target.
-set cand_lag 30.0
+# The database keeps the brackets of the register names escaped. cand_ready goes
+# straight to the load enable of the cand_out registers (the plan's rule), and its input
+# budget counts from a register at the mean arrival. Its setup paths end at cand_data,
+# and its hold-critical short paths at the read pointer, count, credit and cand_valid.
+# On r07's top the cand_data registers were clocked 40 ps before the mean at SS on a tap
+# shared with other registers, and the port's worst setup path missed by 102 ps, so these
+# registers have taps of their own. r08 aimed them 30 ps after the common target
+# (cand_lag): the short paths from the u_cand entries into cand_data then missed hold,
+# and their hold buffers on the D inputs cost the port's setup paths more than the later
+# edge gave (-68.2 ps at SS). From the r08 placement with cand_lag at 0, the global-route
+# setup miss was -35.6 ps with no buffer on those D inputs; the rest of the miss was
+# hold buffers on the port's stem, which the stem step below takes off these paths.
+set cand_lag 0.0
 set cand_out_registers 0
 
 set groups {}
@@ -802,6 +806,101 @@ dict for {name budget} $partitions {
     puts [format "trim %s %s: %s, %.1f ps from the budget" $name $pad {*}$best]
   }
 }
+
+# The cand_ready stem
+# cand_ready reaches the 65 cand_out load enables (setup-critical: the port's budget
+# leaves about half the period) and, through the same gates, the read pointer, count,
+# credit and cand_valid registers, whose paths from the port are a few gates long and
+# miss hold without buffers. Hold repair puts its buffer at the first driver of a path
+# whose loads miss, so when a gate feeds both kinds of load, the buffer goes in front of
+# that gate and delays the load enables as well: on r08's top two such buffers sat on
+# the stem of the worst setup path (-68.2 ps at SS). Each gate on the port's net whose
+# output feeds both kinds is copied here, the copy taking the loads that lead to other
+# registers, so that their hold buffers go in front of the copy only. The logic is
+# unchanged: the copy has the original's inputs.
+proc cand_out_endpoint {pin} {
+  return [regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_/D$} [get_full_name $pin]]
+}
+set stem_nets {}
+set stem_todo [list [[$block findBTerm cand_ready] getNet]]
+set stem_gates {}
+while {[llength $stem_todo] > 0} {
+  set net [lindex $stem_todo 0]
+  set stem_todo [lrange $stem_todo 1 end]
+  lappend stem_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set outputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend outputs [$other getNet]
+      }
+    }
+    if {[string match BUFx* [[$inst getMaster] getName]] && [llength $outputs] == 1} {
+      lappend stem_todo [lindex $outputs 0]
+    } elseif {[llength $outputs] == 1} {
+      lappend stem_gates [list $inst [lindex $outputs 0]]
+    }
+  }
+}
+set copies 0
+foreach entry $stem_gates {
+  lassign $entry inst out_net
+  set enable_loads {}
+  set other_loads {}
+  foreach load [$out_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+    set only_enables [expr {[llength $ends] > 0}]
+    foreach end $ends {
+      if {![cand_out_endpoint $end]} {
+        set only_enables 0
+        break
+      }
+    }
+    if {$only_enables} {
+      lappend enable_loads $load
+    } else {
+      lappend other_loads $load
+    }
+  }
+  puts "cand_ready stem gate [$inst getName]: [llength $enable_loads] loads to cand_data only, [llength $other_loads] to other registers"
+  if {[llength $enable_loads] == 0 || [llength $other_loads] == 0} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_short_paths]
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block [$out_net getName]_short_paths]
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  move_sinks $other_loads $copy_net
+  incr copies
+  puts "copied [$inst getName] as [$copy getName] for [llength $other_loads] loads"
+}
+if {$copies == 0} {
+  error "no cand_ready stem gate feeds both the cand_data load enables and other registers; the stem step found nothing to do"
+}
+legalize
 
 # Timing with the tree
 # The port budgets follow the registers' mean clock arrival once the tree is built, so
