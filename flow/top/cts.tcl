@@ -816,7 +816,7 @@ dict for {name budget} $partitions {
 # that gate and delays the load enables as well: on r08's top two such buffers sat on
 # the stem of the worst setup path (-68.2 ps at SS). Each gate on the port's net whose
 # output feeds both kinds is copied here, the copy taking the loads that lead to other
-# registers, so that their hold buffers go in front of the copy only. The logic is
+# registers only, so that their hold buffers go in front of the copy. The logic is
 # unchanged: the copy has the original's inputs.
 proc cand_out_endpoint {pin} {
   return [regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_/D$} [get_full_name $pin]]
@@ -856,21 +856,19 @@ foreach entry $stem_gates {
       continue
     }
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set ends [get_fanout -from $pin -endpoints_only -flat]
-    set only_enables [expr {[llength $ends] > 0}]
-    foreach end $ends {
-      if {![cand_out_endpoint $end]} {
-        set only_enables 0
-        break
-      }
+    set enables 0
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      incr enables [cand_out_endpoint $end]
     }
-    if {$only_enables} {
+    # A load that reaches any load enable stays on the gate: the buffer tree of the
+    # enables also feeds one read pointer bit, many gates down.
+    if {$enables > 0} {
       lappend enable_loads $load
     } else {
       lappend other_loads $load
     }
   }
-  puts "cand_ready stem gate [$inst getName]: [llength $enable_loads] loads to cand_data only, [llength $other_loads] to other registers"
+  puts "cand_ready stem gate [$inst getName]: [llength $enable_loads] loads to cand_data, [llength $other_loads] to other registers only"
   if {[llength $enable_loads] == 0 || [llength $other_loads] == 0} {
     continue
   }
