@@ -808,95 +808,99 @@ dict for {name budget} $partitions {
 }
 
 # The cand_ready stem
-# cand_ready reaches the 65 cand_out load enables (setup-critical: the port's budget
+# cand_ready reaches the 64 cand_data load enables (setup-critical: the port's budget
 # leaves about half the period) and, through the same gates, the read pointer, count,
 # credit and cand_valid registers, whose paths from the port are a few gates long and
 # miss hold without buffers. Hold repair puts its buffer at the first driver of a path
-# whose loads miss, so when a gate feeds both kinds of load, the buffer goes in front of
-# that gate and delays the load enables as well: on r08's top two such buffers sat on
-# the stem of the worst setup path (-68.2 ps at SS). Each gate on the port's net whose
-# output feeds both kinds is copied here, the copy taking the loads that lead to other
-# registers only, so that their hold buffers go in front of the copy. The logic is
-# unchanged: the copy has the original's inputs.
+# whose loads miss, so where a gate feeds both kinds of load, the buffer goes in front
+# of it and delays the load enables too: on r08's top two such buffers sat on the stem
+# of the worst setup path (-68.2 ps at SS). The cone from the port is therefore split
+# here. Every cell from the port's input buffer on that feeds both kinds is copied, the
+# copy fed from the copy before it; each load that reaches no cand_data register moves
+# to the copy, and each load that reaches only cand_data registers stays. The short
+# paths then leave the port through a copy of its input buffer, and their hold buffers
+# go behind that copy. The logic is unchanged: each copy has the original's inputs.
+# The enables' buffer tree also feeds read_ptr[0] several gates down, so the copies
+# reach into that tree (on the first trial, which copied only the first gate, a route
+# stage hold buffer for read_ptr[0] went on the load enables' stem, 49.8 ps at SS).
 proc cand_out_endpoint {pin} {
   return [regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_/D$} [get_full_name $pin]]
 }
-set stem_nets {}
-set stem_todo [list [[$block findBTerm cand_ready] getNet]]
-set stem_gates {}
-while {[llength $stem_todo] > 0} {
-  set net [lindex $stem_todo 0]
-  set stem_todo [lrange $stem_todo 1 end]
-  lappend stem_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set outputs {}
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        lappend outputs [$other getNet]
-      }
-    }
-    if {[string match BUFx* [[$inst getMaster] getName]] && [llength $outputs] == 1} {
-      lappend stem_todo [lindex $outputs 0]
-    } elseif {[llength $outputs] == 1} {
-      lappend stem_gates [list $inst [lindex $outputs 0]]
+# Load enables and other registers that a load pin reaches
+proc load_reach {iterm} {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[[$inst getMaster] isSequential]} {
+    set ends [list $pin]
+  } else {
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+  }
+  set enables 0
+  set others 0
+  foreach end $ends {
+    if {[cand_out_endpoint $end]} {
+      incr enables
+    } else {
+      incr others
     }
   }
+  return [list $enables $others]
 }
-set copies 0
-foreach entry $stem_gates {
-  lassign $entry inst out_net
-  set enable_loads {}
-  set other_loads {}
-  foreach load [$out_net getITerms] {
+set stem_copies {}
+set stem_moved 0
+# net: a net of the cone; copy_net: the net of the copy that stands for it
+proc split_cone {net copy_net} {
+  global block stem_copies stem_moved
+  foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set enables 0
-    foreach end [get_fanout -from $pin -endpoints_only -flat] {
-      incr enables [cand_out_endpoint $end]
-    }
-    # A load that reaches any load enable stays on the gate: the buffer tree of the
-    # enables also feeds one read pointer bit, many gates down.
-    if {$enables > 0} {
-      lappend enable_loads $load
-    } else {
-      lappend other_loads $load
-    }
-  }
-  puts "cand_ready stem gate [$inst getName]: [llength $enable_loads] loads to cand_data, [llength $other_loads] to other registers only"
-  if {[llength $enable_loads] == 0 || [llength $other_loads] == 0} {
-    continue
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_short_paths]
-  lassign [$inst getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} {
+    lassign [load_reach $load] enables others
+    if {$others == 0 && $enables > 0} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+    if {$enables == 0} {
+      if {$copy_net ne $net} {
+        $load disconnect
+        $load connect $copy_net
+        incr stem_moved
+      }
+      continue
     }
-  }
-  set copy_net [odb::dbNet_create $block [$out_net getName]_short_paths]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $copy_net
+    set inst [$load getInst]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
     }
+    if {[[$inst getMaster] isSequential] || [llength $outputs] != 1} {
+      error "cand_ready stem: [$inst getName] feeds both kinds of load and cannot be copied"
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_short_paths]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+        continue
+      }
+      set source [expr {$iterm eq $load ? $copy_net : [$iterm getNet]}]
+      [$copy findITerm [$mterm getName]] connect $source
+    }
+    set out_net [[lindex $outputs 0] getNet]
+    set copy_out [odb::dbNet_create $block [$out_net getName]_short_paths]
+    [$copy findITerm [[[lindex $outputs 0] getMTerm] getName]] connect $copy_out
+    lappend stem_copies [$inst getName]
+    split_cone $out_net $copy_out
   }
-  move_sinks $other_loads $copy_net
-  incr copies
-  puts "copied [$inst getName] as [$copy getName] for [llength $other_loads] loads"
 }
-if {$copies == 0} {
-  error "no cand_ready stem gate feeds both the cand_data load enables and other registers; the stem step found nothing to do"
+set port_net [[$block findBTerm cand_ready] getNet]
+split_cone $port_net $port_net
+puts "cand_ready stem: copied [llength $stem_copies] cells ([join $stem_copies {, }]), moved $stem_moved loads to the copies"
+if {[llength $stem_copies] == 0 || $stem_moved == 0} {
+  error "cand_ready stem: nothing was split; the short paths still share the load enables' stem"
 }
 legalize
 
