@@ -902,6 +902,47 @@ puts "cand_ready stem: copied [llength $stem_copies] cells ([join $stem_copies {
 if {[llength $stem_copies] == 0 || $stem_moved == 0} {
   error "cand_ready stem: nothing was split; the short paths still share the load enables' stem"
 }
+
+# The cand_data inputs
+# Each cand_data register takes its next word through an AO21 whose inputs are the new
+# word, the load enable, and an AOI21 that holds the old word. The u_cand entries that
+# feed it are clocked about 50 ps before the cand_data registers at FF (on r09's
+# global-route database, 335.6 against 388.0 ps), and hold repair put 77 buffers between
+# the AOI21s and the AO21s, on the load enables' paths: setup -50.2 ps at SS there, and
+# +14.8 ps with those buffers taken out. The nets of each register's own input cells are kept from
+# the repairs (dont_touch), so that hold buffers for the short paths go nearer their
+# start, where the setup slack is hundreds of ps.
+set kept_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_$} [$inst getName]]} {
+    continue
+  }
+  set d_net [[$inst findITerm D] getNet]
+  set driver [driver_of $d_net]
+  if {$driver eq "NULL"} {
+    error "cand_data input: [$inst getName]/D has no driver"
+  }
+  set nets [list $d_net]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        incr loads [$other isInputSignal]
+      }
+      if {$loads == 1} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+puts "cand_data inputs: $kept_nets nets kept from the repairs"
+if {$kept_nets < 128} {
+  error "cand_data inputs: only $kept_nets nets found for 64 registers"
+}
 legalize
 
 # Timing with the tree
