@@ -234,6 +234,46 @@ stopped before global routing.
      -
      -
      -
+   * - r09
+     - ``accel_lane``
+     - release run, sign-off (PASS)
+     - +66.1
+     - 0
+     - +2.6
+     - none reported
+     - 0
+     - 54.1%
+     - 31,674
+   * - r09
+     - ``accel_sum``
+     - release run, sign-off (PASS)
+     - +9.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 53.8%
+     - 40,554 (signoff's placed_cells count)
+   * - r09
+     - ``accel_top``
+     - sign-off
+     - -12.7
+     - -69
+     - +11.0
+     - 0
+     - 0
+     -
+     - 24,464 (own SLVT check's count)
+   * - r09
+     - flat
+     - extracted timing
+     - +4.1
+     - 0
+     - +3.0
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -247,6 +287,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r06, second pass on the summing partition and the top: `r06_second_pass.rst`_
 - r07, ECO stage on both, top rebuilt on the new summing partition: `r07_eco.rst`_
 - r08, release run from a clean checkout, top rebuilt for its r07 misses: `r08_release.rst`_
+- r09, every level built again from an empty build folder, top rebuilt for its r08 misses: `r09_release.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -256,3 +297,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r06_second_pass.rst: r06_second_pass.rst
 .. _r07_eco.rst: r07_eco.rst
 .. _r08_release.rst: r08_release.rst
+.. _r09_release.rst: r09_release.rst

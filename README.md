@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r08_accel_top_final.png)
+![accel_top routed](runs/images/r09_accel_top_final.png)
 
-The picture is the routed top of run r08, drawn from its DEF by
+The picture is the routed top of run r09, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -19,56 +19,85 @@ the dedispersion engine.
 
 ## Targets and results
 
-The design is **not signed off**. Run r08 is the first release run: `make -j3
-signoff` from a fresh clone with an empty build folder, which built every level
-to GDS and ran `signoff` in full, in both modes, at every level
-(runs/r08_release.rst says how the clone was moved to later commits of the
-top's flow on the way). `accel_lane` and `accel_sum` give SIGNOFF PASS, with
-exactly the figures of their earlier runs (lane r04c, summing partition r07).
-`accel_top` gives SIGNOFF OPEN: setup at SS misses on nine endpoints (the five reported are `cand_ready` input paths) and hold at FF on one bank input; slew and static drop, open in r07, now pass. Each open item and its figure is in `signoff/pending`.
-Every figure below comes from commit 65d28c6 (run r08).
+The design is **not signed off**. In run r09 every level was built again from
+an empty build folder: both partitions by `make signoff-accel_lane
+signoff-accel_sum` in a fresh clone, and the top from the clone's placement
+and partition results with the top's tree stage changed (runs/r09_release.rst
+says how). `accel_lane` and `accel_sum` give SIGNOFF PASS with exactly the
+figures of their earlier runs (lane r04c, summing partition r07). `accel_top`
+gives SIGNOFF FAIL: setup at SS misses by 12.7 ps on nine endpoints, the worst
+a `cand_ready` input path; one clock pin's slew at TT is 60.4 ps against
+60 ps; and `levels` found no partition run beside the top's, since the
+partitions were signed off in the clone. With those runs' reports copied in,
+a rerun of `levels`, `power`, `ir`, `clocks` and `slack` passed `levels` and
+left the other two open under their new rows in `signoff/pending`. Hold is
+met at SS and FF in both modes at every level, and the flat timing across the
+hierarchy passes in both modes at both corners. Every figure below comes from
+commit 135d873 (run r09), except the partitions', which the same flow gave at
+5dc1bb0; `runs/signoff.csv` holds the figures that these runs recorded, and its top
+`power_mw` (64.0 mW) is the full run's, without the partitions' own power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top -68.2 ps (9 endpoints; the five reported on `cand_ready` paths) | r08 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top -10.0 ps at FF on 1 endpoint (a bank input), met at SS | r08 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r08 |
-| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r08 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r08, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r08 |
-| DRC and LVS | clean | clean at every level (top DRC 5,759 s) | r08 |
+| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top -12.7 ps (9 endpoints, the worst on `cand_ready`) | r09 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +11.0 ps | r09 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r09 |
+| Clock pin slew at TT | at most 60 ps | top 60.4 ps at one of 3,195 pins; lane and summing met | r09 |
+| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r09 |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r09, own checks |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r09 |
+| DRC and LVS | clean | clean at every level (top DRC 2,966 s on ten cores) | r09 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r08):
+(`make own-checks`, run r09):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 544.4 ps (583.3 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 79.2 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -6.0, -2.8, -2.2, -3.7 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +5.0 ps |
-| Flat setup slack, func, SS | at least 0 | -51.0 ps (4 endpoints, all the top's `cand_ready` paths) |
-| Flat hold slack, SS and FF, both modes | at least 0 | met at SS (5.1 ps func, 11.4 ps shift); at FF -10.0 ps on the top's bank input, and -1.1 ps from `scan_in[0]` to `u_cand/cand_data[5]` in func |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.3%, flat 5.3% |
-| SLVT share | at most 32% of cells | flat 0.5% |
+| Insertion delay, clk, flat | at most 600 ps | 546.6 ps (585.6 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 82.3 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | -7.3, -3.9, -3.3, -4.9 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +3.5 ps |
+| Flat setup slack, SS | at least 0 | func +4.1 ps, shift +322.0 ps |
+| Flat hold slack, SS and FF, both modes | at least 0 | func +14.4 ps at SS, +3.0 ps at FF; shift +14.4 ps at SS, +3.0 ps at FF |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 9.96%, flat 5.8% |
+| SLVT share | at most 32% of cells | flat 0.4% |
 | Channels between partitions | at most 12 um | 10.4 um |
 | Functional nets joining two partition pins | none | none |
 | Scan shift through every chain | all chains | all, every level and assembled |
 | Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
 
 Every clock target is met in all four lane instances. The open items are the
-top's setup on the `cand_ready` input paths (the stem and the `cand_data` D
-inputs carry hold buffers, 133 ps of the worst path at SS), hold at one bank
-write-data input after the ECO's second routing, the flat figures that follow
-from both, and the reset simulation's one unknown cycle; `signoff/pending` gives
-each. runs/r08_release.rst gives the next steps.
+top's setup on the `cand_ready` input paths (one ECO hold buffer, 28.2 ps at
+SS, on the load enables' stem), the clock pin slew at TT, and the reset
+simulation's one unknown cycle; `signoff/pending` gives each. The top's
+hold-buffer area, 9.96%, is just under its 10% bound. runs/r09_release.rst
+gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
+
+## Known weaknesses
+
+- The partitions' route stage, and the summing partition's ECO, count the port
+  budgets from the register that the SDC picks as it is read, before any
+  parasitics exist (`at_mean_arrival`); sign-off picks on extracted parasitics.
+  The top reads its SDC again once parasitics exist; the partitions do not, and
+  they meet sign-off without it, but their repairs judged the ports against
+  another reference register than sign-off's.
+- The top's tree stage finds the `cand_ready` cone and the `cand_data` input
+  cells by their names in `u_cand`, copies the cone's shared cells and keeps
+  the 128 input nets of the `cand_data` registers from every later repair
+  (`dont_touch`). The stage stops with an error when it finds nothing to copy
+  or fewer nets than it expects, but a change to the candidate output's RTL
+  needs the step looked at again.
+- The four-state reset simulation of the assembled netlist still finds
+  `hreadyout` unknown in one cycle before the fabric reset's release
+  (`signoff/pending`, `reset_sim`).
+- The SRAM models have a typical view only (above).
 
 ## RTL freeze
 
