@@ -1,5 +1,5 @@
 r09: every level built again from an empty build folder, the top rebuilt for r08's misses
-========================================================================================
+=========================================================================================
 
 The build folder held nothing at the start of this pass, so every level was
 built again from synthesis: the partitions by a release run in a fresh clone,
