@@ -402,8 +402,12 @@ set fanout_net [add_buffer hub_fanout $clock_buffer $hub_point $hub_net]
 # padding of its own, and the tree builder builds the tree below it. A boundary part within share_reach of its partition's driver hangs on that driver,
 # so it shares the branch down to the pin. Every other part is fed from the strip's own
 # point when it lies in the strip, and from the hub's distribution point otherwise.
+# wide_span was 100 um up to r09: a tap there drove six registers over 67.5 um of sink
+# region with no leaf buffer (45.5 um of wire per sink on average), and the farthest
+# clock pin, u_engine/lane_ready_q[3], had a slew of 60.4 ps at TT on the routed top
+# against the 60 ps limit, the same before and after the ECO.
 set cluster_span 40.0
-set wide_span 100.0
+set wide_span 50.0
 set cluster_size 80
 set cluster_least 8
 set share_reach 250.0
@@ -901,6 +905,50 @@ split_cone $port_net $port_net
 puts "cand_ready stem: copied [llength $stem_copies] cells ([join $stem_copies {, }]), moved $stem_moved loads to the copies"
 if {[llength $stem_copies] == 0 || $stem_moved == 0} {
   error "cand_ready stem: nothing was split; the short paths still share the load enables' stem"
+}
+
+# The load enables' own cone
+# Once split, the cone from the port to the load enables reaches no other register, and
+# its paths have hold slack to spare at sign-off (12.9 ps at FF on r09) but less than the
+# ECO's hold margin of 20 ps: on r09 the ECO put a 28.2 ps hold buffer on the port net in
+# front of the enables' input buffer, and the port's setup paths missed by 12.7 ps at SS.
+# Every net of that cone, the port net included, is kept from the repairs (dont_touch),
+# so that no stage buffers it; resizing its cells stays allowed. The short paths leave
+# the port net through the copy of its input buffer, and their hold buffers go behind it.
+set enable_nets {}
+proc keep_cone {net} {
+  global enable_nets
+  if {[dict exists $enable_nets [$net getName]]} {
+    return
+  }
+  dict set enable_nets [$net getName] 1
+  $net setDoNotTouch 1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [load_reach $load] enables others
+    if {$enables == 0} {
+      continue
+    }
+    if {$others > 0} {
+      error "load enables' cone: [$inst getName] still reaches $others other registers after the split"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        keep_cone [$iterm getNet]
+      }
+    }
+  }
+}
+keep_cone $port_net
+puts "load enables' cone: [dict size $enable_nets] nets kept from the repairs"
+if {[dict size $enable_nets] < 3} {
+  error "load enables' cone: only [dict size $enable_nets] nets found from cand_ready"
 }
 
 # The cand_data inputs
