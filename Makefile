@@ -47,13 +47,18 @@ ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
 # them goes from routing to the finish stage; the lane met sign-off so. Both levels
 # route again in full from their guides, since keeping the untouched wires left the
 # router without an access point on one pin (DRT-1231) at both levels in r07's trials.
-# The ECO runs on eight threads at every level. The top's hold margin is 20 ps: on r08
-# a bank data input missed hold at FF by 15.6 ps on the extraction before the ECO,
-# repaired with 15 ps of margin at the route stage, and by 10.0 ps at sign-off, repaired
-# with 10 ps at the ECO; the ECO routes every net again from its guides.
+# The ECO runs on eight threads at every level. At the top the hold margin is 10 ps, and
+# 20 ps at the sample banks' clock pins (ECO_HOLD_PINS: 18 ps of hold uncertainty there in
+# place of the SDC's 8): on r08 a bank data input missed hold at FF by 15.6 ps on the
+# extraction before the ECO, was repaired with 10 ps of margin, and missed by 10.0 ps at
+# sign-off, since the ECO routes every net again from its guides; no other endpoint
+# missed. With 20 ps everywhere, a first build of r10 put 1,970 hold buffers on 1,893
+# endpoints under that margin, which takes the top's hold buffers to about 10% of its
+# cell area, the bound.
 THREADS_ECO := 8
 ECO_accel_sum := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
-ECO_accel_top := ECO_HOLD_MARGIN=20 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=30 ECO_REROUTE=all
+ECO_accel_top := ECO_HOLD_MARGIN=10 ECO_HOLD_PINS='u_bank*/u_ram/?clk 18' ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=30 \
+  ECO_REROUTE=all
 ROUTED_accel_lane := route
 ROUTED_accel_sum := eco
 ROUTED_accel_top := eco

@@ -110,8 +110,27 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
+# ECO_HOLD_PINS, where given, asks for more hold margin at some clock pins: pairs of a pin
+# pattern and a hold uncertainty in ps. An uncertainty set on a pin replaces the clock's
+# own at that pin, so the figure is the whole of it, the SDC's included. It holds for
+# this repair only.
+set hold_pins {}
+if {[info exists ::env(ECO_HOLD_PINS)]} {
+  foreach {pattern uncertainty} $::env(ECO_HOLD_PINS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0 || ![string is double -strict $uncertainty]} {
+      error "ECO_HOLD_PINS: no pin matches $pattern, or $uncertainty is not a figure"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    lappend hold_pins $pins
+    puts "hold uncertainty $uncertainty ps at [llength $pins] clock pins ($pattern)"
+  }
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
+}
+foreach pins $hold_pins {
+  unset_clock_uncertainty -hold $pins
 }
 
 # Slew once more (eco_slew_after_hold in the top's settings): a hold buffer adds its
