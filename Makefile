@@ -61,7 +61,7 @@ ECO_accel_top := ECO_HOLD_MARGIN=10 ECO_HOLD_PINS='u_bank*/u_ram/?clk 18' ECO_SE
   ECO_REROUTE=all
 ROUTED_accel_lane := route
 ROUTED_accel_sum := eco
-ROUTED_accel_top := eco
+ROUTED_accel_top := hold_swap
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Kit views
@@ -79,6 +79,7 @@ OUTPUT_place := 3_place.odb
 OUTPUT_cts := 4_cts.odb
 OUTPUT_route := 5_route.odb
 OUTPUT_eco := 5_3_eco.odb
+OUTPUT_hold_swap := 5_4_hold_swap.odb
 OUTPUT_finish := 6_final.odb
 
 # One stage of one level: $(1) level, $(2) stage, $(3) stage before, $(4) input files,
@@ -220,6 +221,16 @@ PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
 $(eval $(call stage,$(TOP),eco,route,flow/eco.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_ECO) $(ECO_$(TOP)),\
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=extract VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl && \
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=repair VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl))
+
+# Hold at FF on the paths that the tree stage keeps from every repair, by threshold-voltage
+# swaps on the routed database (flow/top/hold_swap.tcl): target 5 ps of hold, and at
+# least 10 ps of setup through each swapped cell. The ECO left cand_ready's paths to
+# cand_data[45] and [46] at -5.2 ps on its own estimate in r10, with no cell there that
+# a hold buffer may go on.
+HOLD_SWAP := HOLD_SWAP_TARGET=5 HOLD_SWAP_SETUP=10
+$(eval $(call stage,$(TOP),hold_swap,eco,flow/top/hold_swap.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)) $(HOLD_SWAP),\
+  CORNERS="ss ff" $(HOLD_SWAP) HOLD_SWAP_STEP=extract $(OPENROAD_TOP) flow/top/hold_swap.tcl && \
+  CORNERS="ss ff" $(HOLD_SWAP) HOLD_SWAP_STEP=repair $(OPENROAD_TOP) flow/top/hold_swap.tcl))
 
 $(eval $(call stage,$(TOP),finish,$(ROUTED_$(TOP)),flow/finish.tcl flow/gds.sh flow/top/layout_image.py $(TOP_FLOW) $(SDC_accel_top) $(PARTITION_GDS),THREADS=$(THREADS_$(TOP)),\
   CORNERS="ss ff" ROUTED_DB=$(OUTPUT_$(ROUTED_$(TOP))) $(OPENROAD_TOP) flow/finish.tcl && \
