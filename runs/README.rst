@@ -274,6 +274,46 @@ stopped before global routing.
      -
      -
      -
+   * - r10
+     - ``accel_lane``
+     - release run, sign-off (PASS)
+     - +66.3
+     - 0
+     - +2.6
+     - none reported
+     - 0
+     - 54.1%
+     - 31,674
+   * - r10
+     - ``accel_sum``
+     - release run, sign-off (PASS)
+     - +9.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 53.8%
+     - 40,554 (signoff's placed_cells count)
+   * - r10
+     - ``accel_top``
+     - sign-off (FAIL: IR drop)
+     - +8.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - 22,545 (own SLVT check's count)
+   * - r10
+     - flat
+     - extracted timing
+     - +7.6
+     - 0
+     - -5.6
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -288,6 +328,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r07, ECO stage on both, top rebuilt on the new summing partition: `r07_eco.rst`_
 - r08, release run from a clean checkout, top rebuilt for its r07 misses: `r08_release.rst`_
 - r09, every level built again from an empty build folder, top rebuilt for its r08 misses: `r09_release.rst`_
+- r10, every level built again from an empty build folder, bank-only ECO hold margin and a hold stage at the top: `r10_release.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -298,3 +339,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r07_eco.rst: r07_eco.rst
 .. _r08_release.rst: r08_release.rst
 .. _r09_release.rst: r09_release.rst
+.. _r10_release.rst: r10_release.rst

@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r09_accel_top_final.png)
+![accel_top routed](runs/images/r10_accel_top_final.png)
 
-The picture is the routed top of run r09, drawn from its DEF by
+The picture is the routed top of run r10, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -19,63 +19,60 @@ the dedispersion engine.
 
 ## Targets and results
 
-The design is **not signed off**. In run r09 every level was built again from
-an empty build folder: both partitions by `make signoff-accel_lane
-signoff-accel_sum` in a fresh clone, and the top from the clone's placement
-and partition results with the top's tree stage changed (runs/r09_release.rst
-says how). `accel_lane` and `accel_sum` give SIGNOFF PASS with exactly the
-figures of their earlier runs (lane r04c, summing partition r07). `accel_top`
-gives SIGNOFF FAIL: setup at SS misses by 12.7 ps on nine endpoints, the worst
-a `cand_ready` input path; one clock pin's slew at TT is 60.4 ps against
-60 ps; and `levels` found no partition run beside the top's, since the
-partitions were signed off in the clone. With those runs' reports copied in,
-a rerun of `levels`, `power`, `ir`, `clocks` and `slack` passed `levels` and
-left the other two open under their new rows in `signoff/pending`. Hold is
-met at SS and FF in both modes at every level, and the flat timing across the
-hierarchy passes in both modes at both corners. Every figure below comes from
-commit 135d873 (run r09), except the partitions', which the same flow gave at
-5dc1bb0; `runs/signoff.csv` holds the figures that these runs recorded, and its top
-`power_mw` (64.0 mW) is the full run's, without the partitions' own power.
+The design is **not signed off**. In run r10 every level was built again
+from an empty build folder in the working copy (runs/r10_release.rst says
+how). `accel_lane` and `accel_sum` give SIGNOFF PASS. `accel_top` gives
+SIGNOFF FAIL: it passes 28 checks, every timing, clock, DRC, LVS, bench and
+mutant check among them, with setup and hold met at every corner in both
+modes, and misses the static IR drop by 0.065 points: VDD 2.065% against at
+most 2%, at the clock buffers beside the sample banks. The miss now stands in
+`signoff/pending`. The flat timing across the hierarchy meets setup everywhere
+and hold in the shift mode, but misses hold in the functional mode by 5.6 ps
+at FF on two `cand_ready` input paths, which the top's own sign-off passes
+with 5.2 ps: the two runs count the port's budget from different reference
+registers. Every figure below comes from commit 1bea148 (run r10), the
+partitions' from the same build at 695f784; the later commits add an ECO step
+that only the top uses, change the top's ECO margins and add the top's hold
+stage. `runs/signoff.csv` holds the figures that these runs recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top -12.7 ps (9 endpoints, the worst on `cand_ready`) | r09 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +11.0 ps | r09 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r09 |
-| Clock pin slew at TT | at most 60 ps | top 60.4 ps at one of 3,195 pins; lane and summing met | r09 |
-| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r09 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r09, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r09 |
-| DRC and LVS | clean | clean at every level (top DRC 2,966 s on ten cores) | r09 |
+| Setup slack at SS, extracted | at least 0 | lane +66.3 ps, summing +9.6 ps, top +8.9 ps | r10 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +5.2 ps (at FF, `cand_ready` to `cand_data[46]`) | r10 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r10 |
+| Clock pin slew at TT | at most 60 ps | met at every level | r10 |
+| Clock skew inside a partition | at most 100 ps | lane 59.1 ps, summing 37.3 ps | own clock report, r10 |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r10, own checks |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 2.065% (missed), VSS 1.72% | r10 |
+| DRC and LVS | clean | clean at every level (top DRC 2,965 s on ten cores) | r10 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r09):
+(`make own-checks`, run r10):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 546.6 ps (585.6 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 82.3 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -7.3, -3.9, -3.3, -4.9 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +3.5 ps |
-| Flat setup slack, SS | at least 0 | func +4.1 ps, shift +322.0 ps |
-| Flat hold slack, SS and FF, both modes | at least 0 | func +14.4 ps at SS, +3.0 ps at FF; shift +14.4 ps at SS, +3.0 ps at FF |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 9.96%, flat 5.8% |
-| SLVT share | at most 32% of cells | flat 0.4% |
+| Insertion delay, clk, flat | at most 600 ps | 540.6 ps (579.5 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 77.8 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | -14.3, -13.2, +1.0, -10.5 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +2.5 ps |
+| Flat setup slack, SS | at least 0 | func +7.6 ps, shift +324.9 ps |
+| Flat hold slack, SS and FF, both modes | at least 0 | func -2.1 ps at SS and -5.6 ps at FF (missed, two `cand_ready` paths); shift +4.5 ps at SS, +1.1 ps at FF |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.1%, flat 5.3% |
+| SLVT share | at most 32% of cells | flat 0.5% |
 | Channels between partitions | at most 12 um | 10.4 um |
 | Functional nets joining two partition pins | none | none |
 | Scan shift through every chain | all chains | all, every level and assembled |
 | Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
 
 Every clock target is met in all four lane instances. The open items are the
-top's setup on the `cand_ready` input paths (one ECO hold buffer, 28.2 ps at
-SS, on the load enables' stem), the clock pin slew at TT, and the reset
-simulation's one unknown cycle; `signoff/pending` gives each. The top's
-hold-buffer area, 9.96%, is just under its 10% bound. runs/r09_release.rst
-gives the next steps.
+top's static IR drop (2.065% at the clock buffers beside `u_bank7`), the flat
+hold on the `cand_ready` paths to `cand_data[46]` and `[45]`, and the reset
+simulation's one unknown cycle; `signoff/pending` gives each.
+runs/r10_release.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
@@ -90,10 +87,26 @@ that passes through an SRAM is an estimate.
   another reference register than sign-off's.
 - The top's tree stage finds the `cand_ready` cone and the `cand_data` input
   cells by their names in `u_cand`, copies the cone's shared cells and keeps
-  the 128 input nets of the `cand_data` registers from every later repair
+  the 128 input nets of the `cand_data` registers, and the nets of
+  `cand_ready`'s load-enable cone (139 in r10), from every later repair
   (`dont_touch`). The stage stops with an error when it finds nothing to copy
   or fewer nets than it expects, but a change to the candidate output's RTL
   needs the step looked at again.
+- The port budgets count from a register near the mean clock arrival, which
+  each tool picks again from the design that it has loaded: the top's hold
+  stage, the top's sign-off and the flat run picked three different registers
+  in r10, 11 ps apart at FF between the last two. The `cand_ready` paths
+  through the kept cone are a few gates long, so their hold moves with that
+  pick, and they pass at the top's sign-off (+5.2 ps) but miss in the flat run
+  (-5.6 ps).
+- The top's hold stage after the ECO swaps cells to slower threshold voltages
+  on the paths that miss its 5 ps target; it judges against its own pick of
+  the reference register (above), and could not take the `cand_ready` paths
+  past 4.1 ps on that reading without going under its 10 ps setup floor.
+- The top's static IR drop peaks where the bank clock buffers and a hub tap
+  buffer stand together beside `u_bank7` (2.065% in r10, 1.80% in r09 at
+  `u_bank3`); the grid there was not changed. Why the peak rose since r09 was
+  not analysed.
 - The four-state reset simulation of the assembled netlist still finds
   `hreadyout` unknown in one cycle before the fabric reset's release
   (`signoff/pending`, `reset_sim`).
@@ -130,7 +143,7 @@ needs Rumur (Debian package `rumur`).
 | `make place` | both partitions through placement |
 | `make place-accel_top` | the partition views and the top through placement |
 | `make check-floorplan` | floorplan and scan targets of every placed level |
-| `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics (summing partition and top), fill, extraction and GDS |
+| `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics (summing partition and top), the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
 | `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it takes several hours. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
