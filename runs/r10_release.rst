@@ -134,8 +134,10 @@ limit, at the clock buffers beside ``u_bank7``: the bank clock buffer
 ``clkbuf_bank_u_bank7_u_ram_0`` and the hub tap buffer
 ``clkbuf_tap_hub_10_0`` stand at the worst node. r09 had 1.80% at
 ``u_bank3`` with the same power (258.6 mW); the grid did not change, and why
-the peak moved and rose was not analysed. It is listed in ``pending``
-(``accel_top:ir``), added after this run.
+the peak moved and rose was not analysed beyond the current map (Next,
+below). It is listed in ``pending`` (``accel_top:ir``), added after this run;
+``signoff run --only power,ir`` with its own ``--out`` then gave ``SIGNOFF
+PARTIAL accel_top: 1 passed; open: ir``, the row read as written.
 
 Both partitions' runs (``SIGNOFF PASS``):
 
@@ -202,4 +204,9 @@ Next
   mean as well), so that the top's sign-off, the flat run and the repairs
   judge the ``cand_ready`` paths alike; then a hold target for the kept cone
   that covers the flat reading.
+- The IR peak: in the sign-off's VDD current map the largest M1 rail
+  currents near the worst node run at x = 201.9 to 202.3 um, y = 195.2 to
+  195.8 um, into the via stack at x = 202.45 um, at the inner corner of the L
+  next to the notch. Keep the hub's tap and bank clock buffers a few rows from
+  that corner, or add a strap there, and see whether the peak falls.
 - Find why the lane's flow did not repeat exactly.
