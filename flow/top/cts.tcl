@@ -173,8 +173,68 @@ proc add_buffer {name master point input_net} {
 
 # Buffers along a path of corner points: one at the start, then one at every
 # buffer_spacing or less, the last at the end. Returns the last output net.
+# The point at a distance along a route
+proc along {points lengths distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
+    if {$distance <= $length + 1e-6 || $to eq [lindex $points end]} {
+      set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $points end]
+}
+
+# Slots at the hub
+# Every partition branch, register, bank and gate tap and the strip start at the hub's
+# distribution point. With each route's first buffer there, r10's top had about 40
+# BUFx12f heads and their delay pads in some 5 by 4 um beside the hub: sign-off's static
+# drop on VDD was 2.065% there (limit 2%), at clkbuf_tap_hub_10_0 and
+# clkbuf_bank_u_bank7_u_ram_0, with the largest M1 rail currents into the nearest via
+# stack. So each route that starts at the hub puts its first buffer, and with it its
+# pads, in a slot of its own on a grid around the point: hub_slot_dx apart along the
+# rows and hub_slot_dy across them, outside every macro and the notch, the free slot
+# nearest to the point hub_slot_aim along the route. The hub's own buffer (hub_fanout)
+# and the trunk's last stay at the point.
+set hub_slot_dx 3.24
+set hub_slot_dy 1.62
+set hub_slot_aim 6.0
+set hub_slot_reach 6
+set hub_slots {}
+proc hub_slot {points lengths} {
+  global hub_point hub_slots hub_slot_dx hub_slot_dy hub_slot_aim hub_slot_reach
+  if {![llength $hub_slots]} {
+    lassign $hub_point x y
+    for {set i -$hub_slot_reach} {$i <= $hub_slot_reach} {incr i} {
+      for {set j -$hub_slot_reach} {$j <= $hub_slot_reach} {incr j} {
+        if {$i == 0 && $j == 0} {
+          continue
+        }
+        set slot [list [expr {$x + $i * $hub_slot_dx}] [expr {$y + $j * $hub_slot_dy}]]
+        if {[free_spot $slot] eq $slot} {
+          lappend hub_slots $slot
+        }
+      }
+    }
+    if {[llength $hub_slots] < 48} {
+      error "hub slots: only [llength $hub_slots] free slots around the hub"
+    }
+  }
+  lassign [along $points $lengths $hub_slot_aim] ax ay
+  set ranked [lsort -real -index 0 [lmap slot $hub_slots {
+    list [expr {abs([lindex $slot 0] - $ax) + abs([lindex $slot 1] - $ay)}] $slot
+  }]]
+  if {![llength $ranked]} {
+    error "hub slots: every slot is taken"
+  }
+  set slot [lindex $ranked 0 1]
+  set hub_slots [lsearch -all -inline -not -exact $hub_slots $slot]
+  return $slot
+}
+
 proc add_route {name points input_net} {
-  global clock_buffer buffer_spacing
+  global clock_buffer buffer_spacing hub_point
   set lengths {}
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -182,19 +242,15 @@ proc add_route {name points input_net} {
     lappend lengths $length
     set total [expr {$total + $length}]
   }
-  set net [add_buffer ${name}_0 $clock_buffer [lindex $points 0] $input_net]
+  set first [lindex $points 0]
+  if {[info exists hub_point] && $first eq $hub_point} {
+    set first [hub_slot $points $lengths]
+    puts [format "hub slot %-28s %7.2f %7.2f" $name {*}$first]
+  }
+  set net [add_buffer ${name}_0 $clock_buffer $first $input_net]
   set count [expr {int(ceil($total / $buffer_spacing - 1e-6))}]
   for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$total * $index / $count}]
-    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
-      if {$distance <= $length + 1e-6 || $to eq [lindex $points end]} {
-        set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
-        set point [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
-          [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
-        break
-      }
-      set distance [expr {$distance - $length}]
-    }
+    set point [along $points $lengths [expr {$total * $index / $count}]]
     set net [add_buffer ${name}_$index $clock_buffer $point $net]
   }
   return $net
@@ -319,7 +375,13 @@ dict for {name budget} $partitions {
 # edge gave (-68.2 ps at SS). From the r08 placement with cand_lag at 0, the global-route
 # setup miss was -35.6 ps with no buffer on those D inputs; the rest of the miss was
 # hold buffers on the port's stem, which the stem step below takes off these paths.
-set cand_lag 0.0
+# On r10's routed top the port's hold paths into cand_data[45] and [46] passed sign-off at
+# FF by 5.2 ps, with the budget counted from the top's registers; counted from the mean
+# over every register of both levels, as the flat timing counts it, that reference is
+# about 11 ps earlier and the same paths missed by 5.6 ps, while the port's setup paths
+# into cand_data had 22.8 ps at SS. These taps therefore aim 12 ps before the common
+# target, which moves about 12 ps from the setup side to the hold side of those paths.
+set cand_lag -12.0
 set cand_out_registers 0
 
 set groups {}
@@ -808,6 +870,42 @@ dict for {name budget} $partitions {
     }
     replace_cell $pad BUFx2_ASAP7_75t_[lindex $best 0]
     puts [format "trim %s %s: %s, %.1f ps from the budget" $name $pad {*}$best]
+  }
+}
+
+# The candidate output taps aim cand_lag from the common target, and a whole pad (about
+# 19 ps at SS) is coarse beside that, so their first two pads are trimmed the same way,
+# to bring the mean arrival at their registers nearest the aim.
+proc tap_offset {pins target} {
+  sta::worst_slack_cmd max
+  set values [lmap pin $pins {lindex [pin_arrival $pin] 0}]
+  return [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $target)}]
+}
+set sta_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+}
+dict for {head aim} $aims {
+  lassign $aim aim_kind sinks target
+  if {![string match clkbuf_tap_cand_out_* $head] || ![dict exists $pads $head]} {
+    continue
+  }
+  set pins [lmap iterm $sinks {dict get $sta_pins $iterm}]
+  foreach pad [lrange [lindex [dict get $pads $head] 1] 0 1] {
+    if {[tap_offset $pins $target] < 2.0} {
+      break
+    }
+    set best ""
+    foreach flavour {L SL R} {
+      replace_cell $pad BUFx2_ASAP7_75t_$flavour
+      estimate_parasitics -placement
+      set offset [tap_offset $pins $target]
+      if {$best eq "" || $offset < [lindex $best 1]} {
+        set best [list $flavour $offset]
+      }
+    }
+    replace_cell $pad BUFx2_ASAP7_75t_[lindex $best 0]
+    puts [format "trim %s %s: %s, %.1f ps from the aim" $head $pad {*}$best]
   }
 }
 
