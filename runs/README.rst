@@ -314,6 +314,26 @@ stopped before global routing.
      -
      -
      -
+   * - r11
+     - ``accel_top``
+     - sign-off (PASS), from the tree stage on r10's partitions
+     - +5.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     -
+     - 22,684 (own SLVT check's count)
+   * - r11
+     - flat
+     - extracted timing
+     - +4.1
+     - 0
+     - +2.9
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -329,6 +349,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r08, release run from a clean checkout, top rebuilt for its r07 misses: `r08_release.rst`_
 - r09, every level built again from an empty build folder, top rebuilt for its r08 misses: `r09_release.rst`_
 - r10, every level built again from an empty build folder, bank-only ECO hold margin and a hold stage at the top: `r10_release.rst`_
+- r11, the top again from its tree stage, with the hub's first buffers in slots and the candidate output taps aimed early: `r11_top_hub.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -340,3 +361,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r08_release.rst: r08_release.rst
 .. _r09_release.rst: r09_release.rst
 .. _r10_release.rst: r10_release.rst
+.. _r11_top_hub.rst: r11_top_hub.rst

@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r10_accel_top_final.png)
+![accel_top routed](runs/images/r11_accel_top_final.png)
 
-The picture is the routed top of run r10, drawn from its DEF by
+The picture is the routed top of run r11, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -19,60 +19,59 @@ the dedispersion engine.
 
 ## Targets and results
 
-The design is **not signed off**. In run r10 every level was built again
-from an empty build folder in the working copy (runs/r10_release.rst says
-how). `accel_lane` and `accel_sum` give SIGNOFF PASS. `accel_top` gives
-SIGNOFF FAIL: it passes 28 checks, every timing, clock, DRC, LVS, bench and
-mutant check among them, with setup and hold met at every corner in both
-modes, and misses the static IR drop by 0.065 points: VDD 2.065% against at
-most 2%, at the clock buffers beside the sample banks. The miss now stands in
-`signoff/pending`. The flat timing across the hierarchy meets setup everywhere
-and hold in the shift mode, but misses hold in the functional mode by 5.6 ps
-at FF on two `cand_ready` input paths, which the top's own sign-off passes
-with 5.2 ps: the two runs count the port's budget from different reference
-registers. Every figure below comes from commit 1bea148 (run r10), the
-partitions' from the same build at 695f784; the later commits add an ECO step
-that only the top uses, change the top's ECO margins and add the top's hold
-stage. `runs/signoff.csv` holds the figures that these runs recorded.
+The design is **not signed off** as a whole: every `signoff run` passes, and
+one of the project's own checks still misses. In run r11 the top was built
+again from its clock tree stage on r10's partitions (runs/r11_top_hub.rst says
+how); r10 had built every level from an empty build folder
+(runs/r10_release.rst). `accel_lane`, `accel_sum` and `accel_top` each give
+SIGNOFF PASS, in both modes, with setup and hold met at every corner. The flat
+timing across the hierarchy meets setup and hold in both modes at SS and FF,
+and every clock target is met in all four lane instances. The one open item
+is the four-state reset simulation of the assembled netlist, in which
+`hreadyout` is unknown in one cycle before the fabric reset's release
+(`signoff/pending`, `reset_sim`). The top's figures below come from commit
+2dc4ee8 (run r11), the partitions' from r10's build at 695f784 (the
+later commits change no partition setting; the one change to a script that
+the partitions share is an ECO step that only the top's settings turn on, as
+runs/r10_release.rst says); `runs/signoff.csv` holds the
+figures that these runs recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.3 ps, summing +9.6 ps, top +8.9 ps | r10 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +5.2 ps (at FF, `cand_ready` to `cand_data[46]`) | r10 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r10 |
-| Clock pin slew at TT | at most 60 ps | met at every level | r10 |
+| Setup slack at SS, extracted | at least 0 | lane +66.3 ps, summing +9.6 ps, top +5.4 ps | r10, top r11 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +6.6 ps (at FF, `u_cdc/step_applied[46]` to `u_engine/step_q[46]`) | r10, top r11 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r10, top r11 |
+| Clock pin slew at TT | at most 60 ps | met at every level | r10, top r11 |
 | Clock skew inside a partition | at most 100 ps | lane 59.1 ps, summing 37.3 ps | own clock report, r10 |
 | Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r10, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 2.065% (missed), VSS 1.72% | r10 |
-| DRC and LVS | clean | clean at every level (top DRC 2,965 s on ten cores) | r10 |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r10, top r11 |
+| DRC and LVS | clean | clean at every level | r10, top r11 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r10):
+(`make own-checks`, run r11):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 540.6 ps (579.5 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 77.8 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -14.3, -13.2, +1.0, -10.5 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +2.5 ps |
-| Flat setup slack, SS | at least 0 | func +7.6 ps, shift +324.9 ps |
-| Flat hold slack, SS and FF, both modes | at least 0 | func -2.1 ps at SS and -5.6 ps at FF (missed, two `cand_ready` paths); shift +4.5 ps at SS, +1.1 ps at FF |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.1%, flat 5.3% |
+| Insertion delay, clk, flat | at most 600 ps | 546.4 ps (584.9 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 83.3 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | -13.0, -10.5, -5.6, -4.3 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +7.1 ps |
+| Flat setup slack, SS | at least 0 | func +4.1 ps, shift +322.8 ps |
+| Flat hold slack, SS and FF, both modes | at least 0 | func +9.8 ps at SS, +2.9 ps at FF; shift +9.8 ps at SS, +2.9 ps at FF |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.3%, flat 5.3% |
 | SLVT share | at most 32% of cells | flat 0.5% |
 | Channels between partitions | at most 12 um | 10.4 um |
 | Functional nets joining two partition pins | none | none |
 | Scan shift through every chain | all chains | all, every level and assembled |
 | Control outputs known after reset, four-state | all | all at the partitions; `hreadyout` unknown one cycle before release in the assembled netlist |
 
-Every clock target is met in all four lane instances. The open items are the
-top's static IR drop (2.065% at the clock buffers beside `u_bank7`), the flat
-hold on the `cand_ready` paths to `cand_data[46]` and `[45]`, and the reset
-simulation's one unknown cycle; `signoff/pending` gives each.
-runs/r10_release.rst gives the next steps.
+Every clock target is met in all four lane instances. The open item is the
+reset simulation's one unknown cycle; `signoff/pending` gives it.
+runs/r11_top_hub.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
@@ -88,25 +87,27 @@ that passes through an SRAM is an estimate.
 - The top's tree stage finds the `cand_ready` cone and the `cand_data` input
   cells by their names in `u_cand`, copies the cone's shared cells and keeps
   the 128 input nets of the `cand_data` registers, and the nets of
-  `cand_ready`'s load-enable cone (139 in r10), from every later repair
+  `cand_ready`'s load-enable cone (139 in r10 and r11), from every later repair
   (`dont_touch`). The stage stops with an error when it finds nothing to copy
   or fewer nets than it expects, but a change to the candidate output's RTL
   needs the step looked at again.
 - The port budgets count from a register near the mean clock arrival, which
   each tool picks again from the design that it has loaded: the top's hold
-  stage, the top's sign-off and the flat run picked three different registers
-  in r10, 11 ps apart at FF between the last two. The `cand_ready` paths
-  through the kept cone are a few gates long, so their hold moves with that
-  pick, and they pass at the top's sign-off (+5.2 ps) but miss in the flat run
-  (-5.6 ps).
+  stage, the top's sign-off and the flat run picked three different
+  registers in r10, 11 ps apart at FF between the last two. The `cand_ready`
+  paths through the kept cone are a few gates long, so their hold moves with
+  that pick. Since r11 the `cand_data` taps aim 12 ps before the common
+  target to cover the flat run's earlier pick; the port's setup into them at
+  SS went from +22.8 ps (r10) to +19.9 ps (r11). The picks themselves still
+  differ.
 - The top's hold stage after the ECO swaps cells to slower threshold voltages
-  on the paths that miss its 5 ps target; it judges against its own pick of
-  the reference register (above), and could not take the `cand_ready` paths
-  past 4.1 ps on that reading without going under its 10 ps setup floor.
-- The top's static IR drop peaks where the bank clock buffers and a hub tap
-  buffer stand together beside `u_bank7` (2.065% in r10, 1.80% in r09 at
-  `u_bank3`); the grid there was not changed. Why the peak rose since r09 was
-  not analysed.
+  on the paths under its 5 ps target, judged against its own pick of the
+  reference register (above); in r11 it swapped one cell.
+- The top's tree stage puts the hub's first buffers in slots east of the
+  hub's point (the banks' keep-out takes the slots west of it), so the bank
+  taps' routes leave eastwards and come back past the point. The top's
+  static IR drop now peaks at the banks' own supply pins (1.80% in r11, as in
+  r09), 0.2 points under the limit.
 - The four-state reset simulation of the assembled netlist still finds
   `hreadyout` unknown in one cycle before the fabric reset's release
   (`signoff/pending`, `reset_sim`).
