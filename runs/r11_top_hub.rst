@@ -147,12 +147,33 @@ netlist. ``make reset-sim`` passed both partitions; in the assembled netlist
 ``hreadyout`` is unknown in one cycle, four cycles before the fabric reset's
 release, as in r06 to r10, and the miss stays listed.
 
+The lane's repeatability
+------------------------
+
+r10's record found the lane's figures slightly off r09's. The lane was built
+once more with ``make BUILD=<another folder> finish-accel_lane`` at commit
+2c482d3 (four threads, as in r10), beside r10's build, and the two compared
+stage by stage. The synthesis netlist, the scan chains and the placed DEF are
+identical. The tree stage's database is not: written out as DEF, the two
+differ in the orientation of two cells, the tree stage's
+``delaybuf_26_clk`` (FN against N) and ``u_fft/g_butterfly[1].u_butterfly/_1220_``
+(S against FS), and the tree stage's timing report differs by up to 0.2 ps
+(mean insertion 286.5 against 286.4 ps). The global-route timing report is
+identical. The tree stage writes its database once after the tree builder
+and the first legalization (``4_1_tree.odb``), and those two are identical
+too, so the flip comes from the repairs, legalization and mirroring pass after
+it. A script holding only those steps (and the stage's first lines), run
+twice side by side from r10's ``4_1_tree.odb`` on four threads each, gave
+identical DEF before and after the mirroring pass, so the difference did not
+show again there; the script was not the stage's own in full (its result
+differs from both builds), and the cause was not found.
+
 Next
 ----
 
 - The reset simulation's one unknown cycle of ``hreadyout`` (``pending``).
-- Find why the lane's flow did not repeat exactly between r09 and r10
-  (r10's record).
+- Find which step of the lane's tree stage flips the two cells' orientation
+  (above).
 - The slots give the hub's heads room, but the bank taps' heads sit east of
   the hub, whereas the banks lie west of it (their slots west of the point
   fall in the banks' keep-out), so their routes cross the hub twice.
