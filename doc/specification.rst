@@ -825,6 +825,17 @@ strip. Each partition builds its own tree from its pin and balances its SRAM
 clock pins with its registers. ``hclk`` enters on the west edge and has a separate
 small tree in the west strip.
 
+The routes that leave the distribution point do not start at the point itself:
+each puts its first buffer, with its delay padding, in a slot of its own on a
+grid around it, so that some forty large clock buffers do not stand in one
+spot of the grid: with them together, run r10's static drop on VDD was
+2.065% there, against 2%; with the slots, run r11's is 1.80%, at a bank's own
+supply pins. The ``cand_data`` and ``cand_valid`` registers
+aim 12 ps before the common target, so that the short paths from
+``cand_ready`` meet hold however the port's reference register is picked
+(the top's registers or every register of both levels); the port's setup
+paths into them keep +19.9 ps at SS in run r11.
+
 All register and SRAM clock pins of the design aim at one insertion delay of
 500 ps at SS, against a limit of 600 ps. We split it into about 250 ps in the top
 and 250 ps inside a partition. The top's path from the pin to the farthest
