@@ -166,7 +166,15 @@ it. A script holding only those steps (and the stage's first lines), run
 twice side by side from r10's ``4_1_tree.odb`` on four threads each, gave
 identical DEF before and after the mirroring pass, so the difference did not
 show again there; the script was not the stage's own in full (its result
-differs from both builds), and the cause was not found.
+differs from both builds), and the cause was not found. From there on the
+two builds part: the routed lanes' DEF differ in about 245,000 of 893,000
+lines, and the finish stage's own extracted report gives setup +66.1 ps for
+the second build against +66.3 ps for r10's (r09's sign-off figure was +66.1
+ps), and the greatest insertion 293.5 against 293.4 ps. The second build was
+not signed off; the top uses r10's lane, whose sign-off stands.
+
+CI: ``.ci/run`` in a fresh clone of 2c482d3 with an empty ``HOME`` passed in
+17 minutes 49 seconds.
 
 Next
 ----
