@@ -166,7 +166,16 @@ it. A script holding only those steps (and the stage's first lines), run
 twice side by side from r10's ``4_1_tree.odb`` on four threads each, gave
 identical DEF before and after the mirroring pass, so the difference did not
 show again there; the script was not the stage's own in full (its result
-differs from both builds), and the cause was not found. From there on the
+differs from both builds). Then the whole stage's script, with DEF written
+after each step (a copy outside the repository), ran three times side by side
+from r10's placed database on four threads each: the three were identical
+through the legalization after the hold repair, and one of them differed
+after the mirroring pass (``optimize_mirroring``), in the orientation of the
+same inverter ``_1220_``. That pass alone, run ten times from a database
+saved just before it (five runs on four threads, five on one), gave the same
+DEF every time. So the flip comes from the mirroring pass, and depends on
+something in the stage's session that a saved database does not carry;
+further than that the cause was not found. From there on the
 two builds part: the routed lanes' DEF differ in about 245,000 of 893,000
 lines, and the finish stage's own extracted report gives setup +66.1 ps for
 the second build against +66.3 ps for r10's (r09's sign-off figure was +66.1
@@ -180,8 +189,10 @@ Next
 ----
 
 - The reset simulation's one unknown cycle of ``hreadyout`` (``pending``).
-- Find which step of the lane's tree stage flips the two cells' orientation
-  (above).
+- Make the partitions' tree stage repeat: the mirroring pass from a database
+  written and read again, or no mirroring pass, judged on the routed lane
+  (above). Either changes the partitions' stamps, so every level is built
+  again.
 - The slots give the hub's heads room, but the bank taps' heads sit east of
   the hub, whereas the banks lie west of it (their slots west of the point
   fall in the banks' keep-out), so their routes cross the hub twice.
