@@ -111,6 +111,11 @@ that passes through an SRAM is an estimate.
 - The four-state reset simulation of the assembled netlist still finds
   `hreadyout` unknown in one cycle before the fabric reset's release
   (`signoff/pending`, `reset_sim`).
+- The lane's flow does not repeat exactly: the tree stage's mirroring pass
+  (`optimize_mirroring`) flipped one inverter in one of three runs from the
+  same database, and two lane builds from the same commit ended 0.2 ps of
+  setup apart at the finish stage (runs/r11_top_hub.rst). A clean rebuild can
+  therefore give figures slightly off those above.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
