@@ -26,7 +26,7 @@ around the point that is nearest to a point 6 um along the route; slots in a
 macro's or the notch's keep-out are left out. The pads go beside their head,
 as before. The 34 heads took slots from x = 200.45 to 210.17 um and y =
 185.76 to 205.20 um (``hub slot`` lines of the tree stage's log). Before the
-route, sign-off's own VDD analysis (its generated script, run by hand on the
+route, sign-off's own VDD analysis (its generated script, run outside the flow on the
 tree-stage database with r10's instance powers; not a project check) gave
 2.07% on r10's tree and 1.80% on this one, the worst node moving from the hub
 to the banks' own supply pins (``u_bank3``).
