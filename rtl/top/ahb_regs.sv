@@ -73,7 +73,7 @@ module ahb_regs (
   logic [9:0]  addr_q;
   logic        write_q;
   logic        size_ok_q;
-  logic [1:0]  hold_age;
+  logic [1:0]  recent_accept;
   logic [31:0] hwdata_q;
 
   logic        accept;
@@ -122,14 +122,17 @@ module ahb_regs (
       addr_q    <= haddr[11:2];
       write_q   <= hwrite;
       size_ok_q <= size_ok;
-      hold_age  <= 2'd0;
-    end else if (!fabric_rst_n) begin
-      // In reset the age fills with ones instead of counting, so that it
-      // reaches 3 from any value, an unknown one at power-up included.
-      hold_age <= {|hold_age, 1'b1};
-    end else if (state == HOLD && hold_age != 2'd3) begin
-      hold_age <= hold_age + 2'd1;
     end
+  end
+
+  // Address phases accepted at the last two edges. A transfer captured in
+  // reset is held while one of them was accepted, which covers the two or
+  // three edges that the internal reset outlasts the pin. The history is
+  // loaded at every edge, reset or not, so it is known two edges after
+  // power-up, before the synchronized reset reaches the data phase, and a
+  // power-up HOLD ends at the first edge that sees the reset.
+  always_ff @(posedge hclk) begin
+    recent_accept <= {recent_accept[0], accept};
   end
 
   // Targets of the transfer in its data phase
@@ -171,7 +174,7 @@ module ahb_regs (
     if (!fabric_rst_n) begin
       if (accept) begin
         next_state = HOLD;
-      end else if (state == HOLD && hold_age != 2'd3) begin
+      end else if (state == HOLD && recent_accept != 2'd0) begin
         next_state = HOLD;
       end else begin
         next_state = IDLE;
