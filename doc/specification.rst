@@ -785,9 +785,15 @@ full pass at the utilization of the plan, rounded up to the 1.728 x 2.16 µm gri
 of sites and rows. The top's bounding box follows from the partition outlines,
 the hub and the west strip. Later RTL changes need a reason from a report, a
 review or a failing test.
-Two such changes have been made, both for the sign-off's comparison of the
-netlist with the RTL, and the README lists them with their reasons. Neither
-moves a port or changes the behaviour at the ports by a cycle.
+Three such changes have been made, and the README lists them with their
+reasons. Two were for the sign-off's comparison of the netlist with the RTL;
+neither moves a port or changes the behaviour at the ports by a cycle. The
+third, for the four-state reset simulation, changes how the fabric slave ends
+a HOLD in reset: a transfer captured in reset is held while one of the last
+two address phases was accepted, so that from an unknown power-up state
+``hreadyout`` is 1 after the third rising ``hclk`` edge with ``hresetn`` low,
+as Santiam-ACS interface, section Resets at the ports, requires. It
+moves no port and changes no cycle from a known state.
 
 .. list-table::
    :header-rows: 1

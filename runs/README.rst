@@ -334,6 +334,36 @@ stopped before global routing.
      -
      -
      -
+   * - r12
+     - ``accel_top``
+     - sign-off (PASS), from synthesis on r10's partitions
+     - +28.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     -
+     - 22,561 (own SLVT check's count)
+   * - r12
+     - flat
+     - extracted timing
+     - +12.0
+     - 0
+     - +2.0
+     -
+     -
+     -
+     -
+   * - r12
+     - ``accel_lane``
+     - trial outside the flow: tree stage in two sessions, to the finish stage (not signed off)
+     - +66.1
+     - 0
+     - +2.6
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -350,6 +380,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r09, every level built again from an empty build folder, top rebuilt for its r08 misses: `r09_release.rst`_
 - r10, every level built again from an empty build folder, bank-only ECO hold margin and a hold stage at the top: `r10_release.rst`_
 - r11, the top again from its tree stage, with the hub's first buffers in slots and the candidate output taps aimed early: `r11_top_hub.rst`_
+- r12, the top again from synthesis for the fabric slave's reset, and a two-session tree stage for the lane on trial: `r12_top_reset.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -362,3 +393,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r09_release.rst: r09_release.rst
 .. _r10_release.rst: r10_release.rst
 .. _r11_top_hub.rst: r11_top_hub.rst
+.. _r12_top_reset.rst: r12_top_reset.rst

@@ -24,16 +24,16 @@ accel_sum,synth_cells,33791
 accel_sum,timed_endpoints,17772
 accel_sum,wire_length_um,273373
 accel_top,bench_pass_cycles,4686
-accel_top,cell_area_um2,3056.25
+accel_top,cell_area_um2,3037.92
 accel_top,core_area_um2,166181
 accel_top,die_area_um2,169723
 accel_top,excepted_endpoints,2332
 accel_top,exceptions,7
-accel_top,hold_slack_ns,0.006592
+accel_top,hold_slack_ns,0.006118
 accel_top,max_delays_ns,1
 accel_top,period_ns,1
-accel_top,power_mw,259.095
-accel_top,setup_slack_ns,0.005435
-accel_top,synth_cells,16454
+accel_top,power_mw,258.613
+accel_top,setup_slack_ns,0.028112
+accel_top,synth_cells,16416
 accel_top,timed_endpoints,17002
-accel_top,wire_length_um,361285
+accel_top,wire_length_um,355928
