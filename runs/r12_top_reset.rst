@@ -165,7 +165,13 @@ same wire-length gain (-2.3%). The lane built on through the finish stage
 from there gave, on the finish stage's own extracted report, setup +66.1 ps
 and hold +2.6 ps (r10: +66.3 and +2.6 ps), and greatest insertion 293.5 ps.
 That lane was not signed off, and the split is not in the flow: it changes the
-partitions' stamps, so every level would be built again.
+partitions' stamps, so every level would be built again. A seventh run of the
+split stage, in a build folder started empty (synthesis, floorplan, scan,
+power grid and placement built again there, the placed DEF again identical to
+r10's), wrote the same database and the same timing report.
+
+CI: ``.ci/run`` in a fresh clone of 9c1f1dc with an empty ``HOME`` passed in
+19 minutes 59 seconds.
 
 Next
 ----
