@@ -168,7 +168,9 @@ That lane was not signed off, and the split is not in the flow: it changes the
 partitions' stamps, so every level would be built again. A seventh run of the
 split stage, in a build folder started empty (synthesis, floorplan, scan,
 power grid and placement built again there, the placed DEF again identical to
-r10's), wrote the same database and the same timing report.
+r10's), wrote the same database and the same timing report; built on from
+there, that lane's final DEF and the finish stage's timing report are
+identical to the trial lane's.
 
 CI: ``.ci/run`` in a fresh clone of 9c1f1dc with an empty ``HOME`` passed in
 19 minutes 59 seconds.
