@@ -112,7 +112,8 @@ that passes through an SRAM is an estimate.
   setup apart at the finish stage (runs/r11_top_hub.rst). A clean rebuild can
   therefore give figures slightly off those above. A tree stage that runs the
   pass in a session of its own repeated exactly seven times out of seven in a
-  trial outside the flow (runs/r12_top_reset.rst); it is not in the flow yet.
+  trial outside the flow, and two lane builds with it ended in the same final
+  DEF (runs/r12_top_reset.rst); it is not in the flow yet.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
