@@ -170,7 +170,10 @@ split stage, in a build folder started empty (synthesis, floorplan, scan,
 power grid and placement built again there, the placed DEF again identical to
 r10's), wrote the same database and the same timing report; built on from
 there, that lane's final DEF and the finish stage's timing report are
-identical to the trial lane's.
+identical to the trial lane's. ``signoff run`` on that lane (three cores,
+working copy with the split) gave ``SIGNOFF PASS accel_lane: 27 passed``,
+setup +66.1 ps and hold +2.577 ps, wire length 176,730 um and 35.417 mW: r09's
+lane figures (+66.1 ps, +2.577 ps), where r10's were +66.3 ps and +2.586 ps.
 
 CI: ``.ci/run`` in a fresh clone of 9c1f1dc with an empty ``HOME`` passed in
 19 minutes 59 seconds.
