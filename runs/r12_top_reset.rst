@@ -172,8 +172,9 @@ r10's), wrote the same database and the same timing report; built on from
 there, that lane's final DEF and the finish stage's timing report are
 identical to the trial lane's. ``signoff run`` on that lane (three cores,
 working copy with the split) gave ``SIGNOFF PASS accel_lane: 27 passed``,
-setup +66.1 ps and hold +2.577 ps, wire length 176,730 um and 35.417 mW: r09's
-lane figures (+66.1 ps, +2.577 ps), where r10's were +66.3 ps and +2.586 ps.
+setup +66.1 ps and hold +2.577 ps, wire length 176,726 um and 35.4173 mW,
+r09's lane figures to the last digit (r10's: +66.3 ps, +2.586 ps, 176,736 um,
+35.4175 mW).
 
 CI: ``.ci/run`` in a fresh clone of 9c1f1dc with an empty ``HOME`` passed in
 19 minutes 59 seconds.
