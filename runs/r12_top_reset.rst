@@ -174,7 +174,11 @@ identical to the trial lane's. ``signoff run`` on that lane (three cores,
 working copy with the split) gave ``SIGNOFF PASS accel_lane: 27 passed``,
 setup +66.1 ps and hold +2.577 ps, wire length 176,726 um and 35.4173 mW,
 r09's lane figures to the last digit (r10's: +66.3 ps, +2.586 ps, 176,736 um,
-35.4175 mW).
+35.4175 mW). In the same build folder the summing partition, whose tree
+stage is the same script, was built from synthesis with the split and ended in
+a final DEF identical to r10's; its sign-off gave ``SIGNOFF PASS accel_sum: 27
+passed`` with r10's figures (setup +9.6 ps, hold +9.0 ps, 273,373 um,
+52.9568 mW). The top of that build was not finished in this session.
 
 CI: ``.ci/run`` in a fresh clone of 9c1f1dc with an empty ``HOME`` passed in
 19 minutes 59 seconds.
@@ -183,6 +187,8 @@ Next
 ----
 
 - Put the two-session tree stage into the partitions' flow and build every
-  level again from an empty build folder, then sign every level off.
+  level again from an empty build folder, then sign every level off (both
+  partitions of such a build signed off above; its top is still to be built,
+  signed off and checked flat).
 - The bank taps' heads still sit east of the hub (their slots west of the
   point fall in the banks' keep-out), so their routes cross the hub twice.
