@@ -194,32 +194,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
-write_db $build_dir/4_cts.odb
-
-# Reports at each corner
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-set report $build_dir/4_cts_timing.txt
-report_clock_skew > $report
-report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
-  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
-}
-
-# Insertion at SS over register and SRAM clock pins, read by the top's tree
-set arrivals {}
-dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
-  lappend arrivals [expr {1e12 * [dict get $by_corner ss]}]
-}
-set sorted [lsort -real $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
-set file [open $build_dir/clock_insertion.txt w]
-puts $file [format "insertion_ps %.1f %.1f %.1f" $mean [lindex $sorted 0] [lindex $sorted end]]
-puts $file "sinks [llength $sorted]"
-close $file
+# The mirroring pass and the reports follow in a session of their own
+# (flow/cts_mirror.tcl). Run here, the pass flipped a different set of cells
+# from one run to the next on the same database; from a database read in a new
+# session it gives the same result every time.
+write_db $build_dir/4_2_repaired.odb
