@@ -9,9 +9,9 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r12_accel_top_final.png)
+![accel_top routed](runs/images/r13_accel_top_final.png)
 
-The picture is the routed top of run r12, drawn from its DEF by
+The picture is the routed top of run r13, drawn from its DEF by
 `flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
 two in the southeast), the summing partition is in the southwest, the eight
 sample banks sit at the inner corner of the L, and the northeast notch is left to
@@ -23,52 +23,47 @@ Every level is signed off: `accel_lane`, `accel_sum` and `accel_top` each
 give SIGNOFF PASS, in both modes, with setup and hold met at every corner, and
 every one of the project's own checks passes. The flat timing across the
 hierarchy meets setup and hold in both modes at SS and FF, and every clock
-target is met in all four lane instances. In run r12 the top was built again
-from synthesis, for an RTL change to the fabric slave's reset that the
-four-state reset simulation called for (runs/r12_top_reset.rst), on r10's
-partitions; r10 had built every level from an empty build folder
-(runs/r10_release.rst). The top's figures below come from commit 8f7c5c2
-(run r12), the partitions' from r10's build at 695f784 (the later commits
-change no partition setting, script or RTL file that their stages read; the
-one change to a script that the partitions share is an ECO step that only the
-top's settings turn on, as runs/r10_release.rst says); `runs/signoff.csv`
-holds the figures that these runs recorded. `signoff/pending` is empty.
+target is met in all four lane instances. In run r13 every level was built
+again from an empty build folder, to GDS, and signed off
+(runs/r13_release.rst). Every figure below comes from commit c409d0b (run
+r13); `runs/signoff.csv` holds the figures that this run recorded.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.3 ps, summing +9.6 ps, top +28.1 ps | r10, top r12 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +6.1 ps (at FF, `cand_ready` to `u_cand/cand_data[59]`) | r10, top r12 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r10, top r12 |
-| Clock pin slew at TT | at most 60 ps | met at every level | r10, top r12 |
-| Clock skew inside a partition | at most 100 ps | lane 59.1 ps, summing 37.3 ps | own clock report, r10 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r10, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.72% | r10, top r12 |
-| DRC and LVS | clean | clean at every level | r10, top r12 |
+| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top +21.2 ps | r13 |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +5.3 ps (at FF, `u_gather/read_addr[1]` to `u_gather/read_half_q` SI) | r13 |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r13 |
+| Clock pin slew at TT | at most 60 ps | met at every level | r13 |
+| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r13 |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r13, own checks |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.73% | r13 |
+| DRC and LVS | clean | clean at every level | r13 |
 | Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
 | Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r12):
+(`make own-checks`, run r13):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 539.6 ps (576.4 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 77.1 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -9.3, -6.6, +3.9, -2.0 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +11.8 ps |
-| Flat setup slack, SS | at least 0 | func +12.0 ps, shift +316.8 ps |
-| Flat hold slack, SS and FF, both modes | at least 0 | func +11.4 ps at SS, +2.0 ps at FF; shift +11.4 ps at SS, +3.0 ps at FF |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.1%, flat 5.3% |
-| SLVT share | at most 32% of cells | flat 0.5% |
+| Insertion delay, clk, flat | at most 600 ps | 534.6 ps (572.9 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 75.5 ps over 20,655 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | -4.1, -9.9, -5.4, -11.2 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +7.2 ps |
+| Flat setup slack, SS | at least 0 | func +12.0 ps, shift +322.6 ps |
+| Flat hold slack, SS and FF, both modes | at least 0 | func +12.2 ps at SS, +3.1 ps at FF; shift +12.2 ps at SS, +3.1 ps at FF |
+| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.3%, flat 5.3% |
+| SLVT share | at most 32% of cells | flat 0.4% |
 | Channels between partitions | at most 12 um | 10.4 um |
 | Functional nets joining two partition pins | none | none |
 | Scan shift through every chain | all chains | all, every level and assembled |
 | Control outputs known after reset, four-state | all | all, at the partitions and in the assembled netlist, from four cycles before release |
 
 Every clock target is met in all four lane instances.
-runs/r12_top_reset.rst gives the next steps.
+runs/r13_release.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
@@ -84,7 +79,7 @@ that passes through an SRAM is an estimate.
 - The top's tree stage finds the `cand_ready` cone and the `cand_data` input
   cells by their names in `u_cand`, copies the cone's shared cells and keeps
   the 128 input nets of the `cand_data` registers, and the nets of
-  `cand_ready`'s load-enable cone (139 in r10 to r12), from every later repair
+  `cand_ready`'s load-enable cone (139 in r10 to r13), from every later repair
   (`dont_touch`). The stage stops with an error when it finds nothing to copy
   or fewer nets than it expects, but a change to the candidate output's RTL
   needs the step looked at again.
@@ -96,24 +91,20 @@ that passes through an SRAM is an estimate.
   that pick. Since r11 the `cand_data` taps aim 12 ps before the common
   target to cover the flat run's earlier pick; the port's setup into them at
   SS went from +22.8 ps (r10) to +19.9 ps (r11). The picks themselves still
-  differ: in r12 the port's hold into `cand_data[59]` at FF is +6.1 ps in the
-  top's sign-off and +2.0 ps in the flat run, the worst flat hold path.
+  differ: in r12 the port's hold into `cand_data[59]` at FF was +6.1 ps in the
+  top's sign-off and +2.0 ps in the flat run, the worst flat hold path; in r13
+  the top's sign-off counts from `u_cdc/step_applied[38]` and the hold stage
+  from `u_cdc/status_hold[18]`, and the port's worst hold into `cand_data` in
+  the sign-off is +23.4 ps (`cand_data[45]`).
 - The top's hold stage after the ECO swaps cells to slower threshold voltages
   on the paths under its 5 ps target, judged against its own pick of the
-  reference register (above); in r11 and in r12 it swapped one cell.
+  reference register (above); in r11 and in r12 it swapped one cell, in r13
+  none.
 - The top's tree stage puts the hub's first buffers in slots east of the
   hub's point (the banks' keep-out takes the slots west of it), so the bank
   taps' routes leave eastwards and come back past the point. The top's
-  static IR drop now peaks at the banks' own supply pins (1.80% in r11 and r12, as in
+  static IR drop now peaks at the banks' own supply pins (1.80% in r11 to r13, as in
   r09), 0.2 points under the limit.
-- The lane's flow does not repeat exactly: the tree stage's mirroring pass
-  (`optimize_mirroring`) flipped one inverter in one of three runs from the
-  same database, and two lane builds from the same commit ended 0.2 ps of
-  setup apart at the finish stage (runs/r11_top_hub.rst). A clean rebuild can
-  therefore give figures slightly off those above. A tree stage that runs the
-  pass in a session of its own repeated exactly seven times out of seven in a
-  trial outside the flow, and two lane builds with it ended in the same final
-  DEF (runs/r12_top_reset.rst); it is not in the flow yet.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
