@@ -319,13 +319,19 @@ handoff: layout views $(TOP_VIEW_FILES)
 # Full sign-off from a clean checkout: every level to GDS, the command in every mode at
 # every level, and the project's own scripts. Each level's sign-off starts as soon as
 # its own layout is done (the top's also needs the partition views), so that with -j
-# a partition's sign-off runs while the other levels are still being built. A level
-# that fails does not stop the others: each run's exit status is kept and judged at
-# the end. SIGNOFF_FLAGS passes options such as --record to every run.
+# a partition's sign-off runs while the other levels are still being built. The top's
+# run reads each partition's own run (the hardened blocks' judged GDS and their
+# power), and a run empties its folder as it starts, so the top's run waits for every
+# partition run that the same make starts; alone, it reads the partition runs already
+# in the build folder. A level that fails does not stop the others: each run's exit
+# status is kept and judged at the end. SIGNOFF_FLAGS passes options such as --record
+# to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NEEDS_accel_lane := finish-accel_lane
 SIGNOFF_NEEDS_accel_sum := finish-accel_sum
-SIGNOFF_NEEDS_$(TOP) := finish-$(TOP) $(VIEW_FILES)
+SIGNOFF_PARTITION_RUNS := $(if $(filter signoff,$(MAKECMDGOALS)),$(PARTITIONS:%=signoff-%),\
+  $(filter $(PARTITIONS:%=signoff-%),$(MAKECMDGOALS)))
+SIGNOFF_NEEDS_$(TOP) := finish-$(TOP) $(VIEW_FILES) $(SIGNOFF_PARTITION_RUNS)
 define signoff_level
 .PHONY: signoff-$(1)
 signoff-$(1): $(SIGNOFF_NEEDS_$(1))

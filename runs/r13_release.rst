@@ -157,9 +157,46 @@ SDC for every level.
 CI: ``.ci/run`` in a fresh clone of c409d0b with an empty ``HOME`` passed in
 18 minutes 32 seconds.
 
+``make signoff`` on the finished build
+--------------------------------------
+
+After the record above, ``make -j3 signoff SIGNOFF_JOBS=5`` (without
+``--record``) ran in the same build folder at commit dfd323a. It took every
+stage as built and ran the command again at every level. Both partitions gave
+``SIGNOFF PASS``, 28 passed: their ``record`` check, which compares with
+``runs/signoff.csv`` when nothing is recorded, matched every figure that r13
+recorded. The top gave ``SIGNOFF FAIL accel_top: 28 passed; failed: levels,
+record``:
+
+::
+
+  FAIL  levels       0 of 2 items passed
+        fail accel_lane: no run of its own has judged this GDS
+        fail accel_sum: no run of its own has judged this GDS
+  FAIL  record       15 of 16 items passed
+        fail power_mw: 64.383, recorded as 259.01 (within 5.18)
+
+The make had started the top's run beside the partitions' runs: the target
+waited only for the top's layout and the partition views. A run empties its
+folder as it starts, so the top's run found no judged partition GDS and
+counted no partition power. In r08 to r13 the top's run started after the
+partitions' runs had ended, since the top was still being built or was run on
+its own. The Makefile now has the top's run wait for every partition run that
+the same make starts; run alone, it reads the partition runs already in the
+build folder. The full ``make signoff`` was not run again after that change.
+The same make's own checks, scan and reset simulations all passed again, with
+the figures above.
+
+``make signoff-accel_top SIGNOFF_JOBS=10`` then ran alone on the same build,
+after the partitions' runs of that make had ended, and gave ``SIGNOFF PASS
+accel_top: 30 passed``, with ``levels`` 2 of 2 and ``record`` 16 of 16: setup
++21.2 ps, hold +5.3 ps and 259.01 mW, the figures that r13 recorded.
+
 Next
 ----
 
+- Run ``make signoff`` in full, from a clean checkout, with the top's run
+  waiting for the partitions' runs.
 - The bank taps' heads still sit east of the hub (their slots west of the
   point fall in the banks' keep-out), so their routes cross the hub twice.
 - The port budgets' reference register is still picked again by each tool

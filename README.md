@@ -105,6 +105,12 @@ that passes through an SRAM is an estimate.
   taps' routes leave eastwards and come back past the point. The top's
   static IR drop now peaks at the banks' own supply pins (1.80% in r11 to r13, as in
   r09), 0.2 points under the limit.
+- `make signoff` as a whole started the top's sign-off beside the partitions'
+  runs, which empty their folders as they start, so the top's run failed
+  `levels` and `record` (runs/r13_release.rst, section `make signoff` on the
+  finished build). The top's run now waits for the partition runs of the same
+  make; the top's run alone then passed, but the whole target has not been run
+  again since the change.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
