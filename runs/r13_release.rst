@@ -155,7 +155,8 @@ Hand-off
 SDC for every level.
 
 CI: ``.ci/run`` in a fresh clone of c409d0b with an empty ``HOME`` passed in
-18 minutes 32 seconds.
+18 minutes 32 seconds, and in a fresh clone of 9e29263 (the Makefile change
+below) in 16 minutes 16 seconds.
 
 ``make signoff`` on the finished build
 --------------------------------------
