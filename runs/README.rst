@@ -404,6 +404,46 @@ stopped before global routing.
      -
      -
      -
+   * - r14
+     - ``accel_lane``
+     - ``make signoff`` from a clean checkout, sign-off (PASS)
+     - +66.1
+     - 0
+     - +2.6
+     - none reported
+     - 0
+     - 54.1%
+     - 31,674
+   * - r14
+     - ``accel_sum``
+     - ``make signoff`` from a clean checkout, sign-off (PASS)
+     - +9.6
+     - 0
+     - +9.0
+     - none reported
+     - 0
+     - 53.8%
+     - 40,554
+   * - r14
+     - ``accel_top``
+     - ``make signoff`` from a clean checkout, sign-off (PASS)
+     - +21.2
+     - 0
+     - +5.3
+     - none reported
+     - 0
+     -
+     - 22,720 (own SLVT check's count)
+   * - r14
+     - flat
+     - extracted timing
+     - +12.0
+     - 0
+     - +3.1
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -422,6 +462,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r11, the top again from its tree stage, with the hub's first buffers in slots and the candidate output taps aimed early: `r11_top_hub.rst`_
 - r12, the top again from synthesis for the fabric slave's reset, and a two-session tree stage for the lane on trial: `r12_top_reset.rst`_
 - r13, every level built again from an empty build folder, with the partitions' tree stage in two sessions: `r13_release.rst`_
+- r14, ``make signoff`` in full from a clean checkout: `r14_release.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -436,3 +477,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r11_top_hub.rst: r11_top_hub.rst
 .. _r12_top_reset.rst: r12_top_reset.rst
 .. _r13_release.rst: r13_release.rst
+.. _r14_release.rst: r14_release.rst

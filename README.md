@@ -26,8 +26,11 @@ hierarchy meets setup and hold in both modes at SS and FF, and every clock
 target is met in all four lane instances. In run r13 every level was built
 again from an empty build folder, to GDS, and signed off
 (runs/r13_release.rst). Every figure below comes from commit c409d0b (run
-r13); `runs/signoff.csv` holds the figures that this run recorded.
-`signoff/pending` is empty.
+r13); `runs/signoff.csv` holds the figures that this run recorded. In run
+r14, `make -j3 signoff` in a fresh clone of commit f53d986 with an empty
+build folder built every level again and gave SIGNOFF PASS at every level
+with r13's figures, the same final DEF files and the same own-check reports
+(runs/r14_release.rst). `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ The flat design, measured on the routed top with the routed partitions
 | Control outputs known after reset, four-state | all | all, at the partitions and in the assembled netlist, from four cycles before release |
 
 Every clock target is met in all four lane instances.
-runs/r13_release.rst gives the next steps.
+runs/r14_release.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
@@ -105,12 +108,11 @@ that passes through an SRAM is an estimate.
   taps' routes leave eastwards and come back past the point. The top's
   static IR drop now peaks at the banks' own supply pins (1.80% in r11 to r13, as in
   r09), 0.2 points under the limit.
-- `make signoff` as a whole started the top's sign-off beside the partitions'
-  runs, which empty their folders as they start, so the top's run failed
-  `levels` and `record` (runs/r13_release.rst, section `make signoff` on the
-  finished build). The top's run now waits for the partition runs of the same
-  make; the top's run alone then passed, but the whole target has not been run
-  again since the change.
+- Every level passes its mutant bar, but 17 mutants survive: 4 of the lane's,
+  6 of the summing partition's and 7 of the top's (runs/r14_release.rst,
+  section Surviving mutants). No bench test catches them yet, and none has
+  been proven invisible at the ports; a few look as if they change only power
+  or a reset value that is loaded before use, which is a reading of the code.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
@@ -148,7 +150,7 @@ needs Rumur (Debian package `rumur`).
 | `make check-floorplan` | floorplan and scan targets of every placed level |
 | `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics (summing partition and top), the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
 | `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it takes several hours. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 4 hours 53 minutes in r14 with `SIGNOFF_JOBS=7`. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
 | `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area, SLVT share, utilization, channel widths and partition-to-partition nets |
 | `make scan-sim-selftest`, `make own-checks-selftest` | the same scripts on deliberately broken inputs, where each must fail |
