@@ -61,6 +61,9 @@ picture is therefore r13's:
 
 .. image:: images/r13_accel_top_final.png
 
+CI: ``.ci/run`` in a fresh clone of 1e43ce0 (this record's first commit)
+with an empty ``HOME`` passed in 16 minutes 42 seconds.
+
 Surviving mutants
 -----------------
 
