@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 89.856 x 174.960 um at 54% utilization
+max = 15721.3

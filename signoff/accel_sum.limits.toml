@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 146.880 x 144.720 um at 52% utilization
+max = 21256.5

@@ -77,3 +77,7 @@ macro_mw.fakeregfile_64x64 = 1.2
 [[goal]]
 figure = "bench_pass_cycles"   # four trials per about 5,000 cycles
 max = 5250
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L frozen at RTL freeze: 400.896 x 423.360 um
+max = 169723.4
