@@ -56,15 +56,14 @@ foreach corner $corners {
 # Port budgets count from the register nearest the mean clock arrival, and the SDC picks
 # it when it is read. Read before the parasitics, it picks by the tree's arrivals on bare
 # pins: on r07's top that was u_spec_stage1's register, with the extracted parasitics
-# u_cdc's, and sign-off chose a third one. With budgets_after_parasitics set (the top's
-# settings) the SDC is read again here, so that the repairs judge the ports against the
-# register that the extracted tree makes nearest the mean.
-if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
-  array unset ::clock_arrival::chosen
-  read_sdc constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  puts "port budgets counted from [array names ::clock_arrival::chosen]"
-}
+# u_cdc's, and sign-off chose a third one. The SDC is read again here, so that the
+# repairs judge the ports against the register that the extracted tree makes nearest
+# the mean.
+puts "port budgets first counted from [array names ::clock_arrival::chosen]"
+array unset ::clock_arrival::chosen
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+puts "port budgets counted from [array names ::clock_arrival::chosen]"
 
 proc report_state {file title} {
   set report [open $file a]

@@ -22,17 +22,15 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_c
 estimate_parasitics -global_routing
 
 # Port budgets count from the register nearest the mean clock arrival, which the SDC
-# picks when it is read, here before any parasitics. With BUDGETS_AFTER_PARASITICS=1
-# it is read again on the global-route parasitics, so that the repairs judge the ports
-# against a register near the mean of the routed tree. On r07's top, read first, it
-# picked a u_spec_stage1 register; on extracted parasitics the pick was u_cdc's. The
-# top sets it in its settings; the partitions met sign-off in r07 without it.
-if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
-  array unset ::clock_arrival::chosen
-  read_sdc constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  puts "port budgets counted from [array names ::clock_arrival::chosen]"
-}
+# picks when it is read, here before any parasitics. It is read again on the global-route
+# parasitics, so that the repairs judge the ports against a register near the mean of the
+# routed tree, as sign-off picks it on extracted parasitics. On r07's top, read first, it
+# picked a u_spec_stage1 register; on extracted parasitics the pick was u_cdc's.
+puts "port budgets first counted from [array names ::clock_arrival::chosen]"
+array unset ::clock_arrival::chosen
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+puts "port budgets counted from [array names ::clock_arrival::chosen]"
 
 # Repair on global-route parasitics
 # Setup is repaired with scan_en held at 0, hold with it free, as after the tree.

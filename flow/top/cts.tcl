@@ -362,37 +362,10 @@ dict for {name budget} $partitions {
   }
 }
 
-# Candidate output registers
-# The database keeps the brackets of the register names escaped. cand_ready goes
-# straight to the load enable of the cand_out registers (the plan's rule), and its input
-# budget counts from a register at the mean arrival. Its setup paths end at cand_data,
-# and its hold-critical short paths at the read pointer, count, credit and cand_valid.
-# On r07's top the cand_data registers were clocked 40 ps before the mean at SS on a tap
-# shared with other registers, and the port's worst setup path missed by 102 ps, so these
-# registers have taps of their own. r08 aimed them 30 ps after the common target
-# (cand_lag): the short paths from the u_cand entries into cand_data then missed hold,
-# and their hold buffers on the D inputs cost the port's setup paths more than the later
-# edge gave (-68.2 ps at SS). From the r08 placement with cand_lag at 0, the global-route
-# setup miss was -35.6 ps with no buffer on those D inputs; the rest of the miss was
-# hold buffers on the port's stem, which the stem step below takes off these paths.
-# On r10's routed top the port's hold paths into cand_data[45] and [46] passed sign-off at
-# FF by 5.2 ps, with the budget counted from the top's registers; counted from the mean
-# over every register of both levels, as the flat timing counts it, that reference is
-# about 11 ps earlier and the same paths missed by 5.6 ps, while the port's setup paths
-# into cand_data had 22.8 ps at SS. These taps therefore aim 12 ps before the common
-# target, which moves about 12 ps from the setup side to the hold side of those paths.
-set cand_lag -12.0
-set cand_out_registers 0
-
 set groups {}
 foreach iterm $flop_pins {
   set inst [$iterm getInst]
   set owner hub
-  if {[regexp {^u_cand/cand_(data\\?\[\d+\\?\]|valid)\$} [$inst getName]]} {
-    dict lappend groups cand_out $iterm
-    incr cand_out_registers
-    continue
-  }
   if {[dict exists $reached [$inst getName]]} {
     set lanes [lsearch -all -inline -not [dict keys [dict get $reached [$inst getName]]] u_sum]
     if {[llength $lanes] == 1} {
@@ -405,9 +378,6 @@ foreach iterm $flop_pins {
 }
 foreach owner [lsort [dict keys $groups]] {
   puts [format "clock group %-8s %4d registers" $owner [llength [dict get $groups $owner]]]
-}
-if {$cand_out_registers != 65} {
-  error "expected the 65 cand_out registers (cand_data and cand_valid), found $cand_out_registers"
 }
 
 # Every sink is taken off the port's net, and the structure below hangs it on again.
@@ -770,8 +740,6 @@ dict for {key head} $heads {
     dict set aims $head [list fabric $sinks {}]
   } elseif {[string match bank_* $key]} {
     dict set aims $head [list registers $sinks [expr {$common_target - $bank_lead}]]
-  } elseif {[string match tap_cand_out_* $key]} {
-    dict set aims $head [list registers $sinks [expr {$common_target + $cand_lag}]]
   } else {
     dict set aims $head [list registers $sinks $common_target]
   }
@@ -873,222 +841,6 @@ dict for {name budget} $partitions {
   }
 }
 
-# The candidate output taps aim cand_lag from the common target, and a whole pad (about
-# 19 ps at SS) is coarse beside that, so their first two pads are trimmed the same way,
-# to bring the mean arrival at their registers nearest the aim.
-proc tap_offset {pins target} {
-  sta::worst_slack_cmd max
-  set values [lmap pin $pins {lindex [pin_arrival $pin] 0}]
-  return [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $target)}]
-}
-set sta_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set sta_pins [sta::sta_to_db_pin $pin] $pin
-}
-dict for {head aim} $aims {
-  lassign $aim aim_kind sinks target
-  if {![string match clkbuf_tap_cand_out_* $head] || ![dict exists $pads $head]} {
-    continue
-  }
-  set pins [lmap iterm $sinks {dict get $sta_pins $iterm}]
-  foreach pad [lrange [lindex [dict get $pads $head] 1] 0 1] {
-    if {[tap_offset $pins $target] < 2.0} {
-      break
-    }
-    set best ""
-    foreach flavour {L SL R} {
-      replace_cell $pad BUFx2_ASAP7_75t_$flavour
-      estimate_parasitics -placement
-      set offset [tap_offset $pins $target]
-      if {$best eq "" || $offset < [lindex $best 1]} {
-        set best [list $flavour $offset]
-      }
-    }
-    replace_cell $pad BUFx2_ASAP7_75t_[lindex $best 0]
-    puts [format "trim %s %s: %s, %.1f ps from the aim" $head $pad {*}$best]
-  }
-}
-
-# The cand_ready stem
-# cand_ready reaches the 64 cand_data load enables (setup-critical: the port's budget
-# leaves about half the period) and, through the same gates, the read pointer, count,
-# credit and cand_valid registers, whose paths from the port are a few gates long and
-# miss hold without buffers. Hold repair puts its buffer at the first driver of a path
-# whose loads miss, so where a gate feeds both kinds of load, the buffer goes in front
-# of it and delays the load enables too: on r08's top two such buffers sat on the stem
-# of the worst setup path (-68.2 ps at SS). The cone from the port is therefore split
-# here. Every cell from the port's input buffer on that feeds both kinds is copied, the
-# copy fed from the copy before it; each load that reaches no cand_data register moves
-# to the copy, and each load that reaches only cand_data registers stays. The short
-# paths then leave the port through a copy of its input buffer, and their hold buffers
-# go behind that copy. The logic is unchanged: each copy has the original's inputs.
-# The enables' buffer tree also feeds read_ptr[0] several gates down, so the copies
-# reach into that tree (on the first trial, which copied only the first gate, a route
-# stage hold buffer for read_ptr[0] went on the load enables' stem, 49.8 ps at SS).
-proc cand_out_endpoint {pin} {
-  return [regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_/D$} [get_full_name $pin]]
-}
-# Load enables and other registers that a load pin reaches
-proc load_reach {iterm} {
-  set inst [$iterm getInst]
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  if {[[$inst getMaster] isSequential]} {
-    set ends [list $pin]
-  } else {
-    set ends [get_fanout -from $pin -endpoints_only -flat]
-  }
-  set enables 0
-  set others 0
-  foreach end $ends {
-    if {[cand_out_endpoint $end]} {
-      incr enables
-    } else {
-      incr others
-    }
-  }
-  return [list $enables $others]
-}
-set stem_copies {}
-set stem_moved 0
-# net: a net of the cone; copy_net: the net of the copy that stands for it
-proc split_cone {net copy_net} {
-  global block stem_copies stem_moved
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    lassign [load_reach $load] enables others
-    if {$others == 0 && $enables > 0} {
-      continue
-    }
-    if {$enables == 0} {
-      if {$copy_net ne $net} {
-        $load disconnect
-        $load connect $copy_net
-        incr stem_moved
-      }
-      continue
-    }
-    set inst [$load getInst]
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend outputs $iterm
-      }
-    }
-    if {[[$inst getMaster] isSequential] || [llength $outputs] != 1} {
-      error "cand_ready stem: [$inst getName] feeds both kinds of load and cannot be copied"
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_short_paths]
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
-        continue
-      }
-      set source [expr {$iterm eq $load ? $copy_net : [$iterm getNet]}]
-      [$copy findITerm [$mterm getName]] connect $source
-    }
-    set out_net [[lindex $outputs 0] getNet]
-    set copy_out [odb::dbNet_create $block [$out_net getName]_short_paths]
-    [$copy findITerm [[[lindex $outputs 0] getMTerm] getName]] connect $copy_out
-    lappend stem_copies [$inst getName]
-    split_cone $out_net $copy_out
-  }
-}
-set port_net [[$block findBTerm cand_ready] getNet]
-split_cone $port_net $port_net
-puts "cand_ready stem: copied [llength $stem_copies] cells ([join $stem_copies {, }]), moved $stem_moved loads to the copies"
-if {[llength $stem_copies] == 0 || $stem_moved == 0} {
-  error "cand_ready stem: nothing was split; the short paths still share the load enables' stem"
-}
-
-# The load enables' own cone
-# Once split, the cone from the port to the load enables reaches no other register, and
-# its paths have hold slack to spare at sign-off (12.9 ps at FF on r09) but less than the
-# ECO's hold margin of 20 ps: on r09 the ECO put a 28.2 ps hold buffer on the port net in
-# front of the enables' input buffer, and the port's setup paths missed by 12.7 ps at SS.
-# Every net of that cone, the port net included, is kept from the repairs (dont_touch),
-# so that no stage buffers it; resizing its cells stays allowed. The short paths leave
-# the port net through the copy of its input buffer, and their hold buffers go behind it.
-set enable_nets {}
-proc keep_cone {net} {
-  global enable_nets
-  if {[dict exists $enable_nets [$net getName]]} {
-    return
-  }
-  dict set enable_nets [$net getName] 1
-  $net setDoNotTouch 1
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set inst [$load getInst]
-    if {[[$inst getMaster] isSequential]} {
-      continue
-    }
-    lassign [load_reach $load] enables others
-    if {$enables == 0} {
-      continue
-    }
-    if {$others > 0} {
-      error "load enables' cone: [$inst getName] still reaches $others other registers after the split"
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        keep_cone [$iterm getNet]
-      }
-    }
-  }
-}
-keep_cone $port_net
-puts "load enables' cone: [dict size $enable_nets] nets kept from the repairs"
-if {[dict size $enable_nets] < 3} {
-  error "load enables' cone: only [dict size $enable_nets] nets found from cand_ready"
-}
-
-# The cand_data inputs
-# Each cand_data register takes its next word through an AO21 whose inputs are the new
-# word, the load enable, and an AOI21 that holds the old word. The u_cand entries that
-# feed it are clocked about 50 ps before the cand_data registers at FF (on r09's
-# global-route database, 335.6 against 388.0 ps), and hold repair put 77 buffers between
-# the AOI21s and the AO21s, on the load enables' paths: setup -50.2 ps at SS there, and
-# +14.8 ps with those buffers taken out. The nets of each register's own input cells are kept from
-# the repairs (dont_touch), so that hold buffers for the short paths go nearer their
-# start, where the setup slack is hundreds of ps.
-set kept_nets 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_cand/cand_data\\?\[\d+\\?\]\$_DFFE_PP_$} [$inst getName]]} {
-    continue
-  }
-  set d_net [[$inst findITerm D] getNet]
-  set driver [driver_of $d_net]
-  if {$driver eq "NULL"} {
-    error "cand_data input: [$inst getName]/D has no driver"
-  }
-  set nets [list $d_net]
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set loads 0
-      foreach other [[$iterm getNet] getITerms] {
-        incr loads [$other isInputSignal]
-      }
-      if {$loads == 1} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  foreach net $nets {
-    $net setDoNotTouch 1
-    incr kept_nets
-  }
-}
-puts "cand_data inputs: $kept_nets nets kept from the repairs"
-if {$kept_nets < 128} {
-  error "cand_data inputs: only $kept_nets nets found for 64 registers"
-}
 legalize
 
 # Timing with the tree

@@ -40,10 +40,8 @@ set bump_pitch 54
 set bump_size 16
 
 # Routing and ECO (flow/route.tcl, flow/eco.tcl)
-# Port budgets are read again once parasitics exist, so that the repairs count them from
-# a register near the mean arrival of the routed tree; nets over max_wire_length (um)
-# are buffered at the route stage, just over the 151 um below which the resizer finds a
-# bound slows the wires; and the ECO repairs slew again after its hold buffers.
-set budgets_after_parasitics 1
+# Nets over max_wire_length (um) are buffered at the route stage, just over the 151 um
+# below which the resizer finds a bound slows the wires, and the ECO repairs slew again
+# after its hold buffers.
 set max_wire_length 160
 set eco_slew_after_hold 1
