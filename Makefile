@@ -124,7 +124,7 @@ $(call stage,$(1),place,gplace,flow/place.tcl flow/layout_image.py $(FLOW_TCL) $
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef)
 
-$(call stage,$(1),cts,place,flow/cts.tcl flow/cts_mirror.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+$(call stage,$(1),cts,place,flow/cts.tcl flow/cts_mirror.tcl flow/scan_order.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/cts.tcl && CORNERS="ss ff" $(OPENROAD) flow/cts_mirror.tcl)
 
 $(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)) $(ROUTE_MARGINS_$(1)),\
