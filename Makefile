@@ -37,7 +37,7 @@ PLACE_DENSITY := 0.60
 # Route-stage margins over the global-route estimates: hold and setup in ps (setup 5
 # unless given), slew in percent of the limit, and a fanout bound where given. The lane
 # met sign-off with the first pass's margins. The top's settings file adds a wire length
-# bound and reads the port budgets again on parasitics, at this stage and at the ECO.
+# bound.
 ROUTE_MARGINS_accel_lane := HOLD_MARGIN=10 SLEW_MARGIN=0
 ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
 ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
@@ -222,11 +222,9 @@ $(eval $(call stage,$(TOP),eco,route,flow/eco.tcl $(TOP_FLOW) $(SDC_accel_top),T
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=extract VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl && \
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=repair VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl))
 
-# Hold at FF on the paths that the tree stage keeps from every repair, by threshold-voltage
-# swaps on the routed database (flow/top/hold_swap.tcl): target 5 ps of hold, and at
-# least 10 ps of setup through each swapped cell. The ECO left cand_ready's paths to
-# cand_data[45] and [46] at -5.2 ps on its own estimate in r10, with no cell there that
-# a hold buffer may go on.
+# Hold at FF on the final wires, by threshold-voltage swaps on the routed database
+# (flow/top/hold_swap.tcl): target 5 ps of hold, and at least 10 ps of setup through
+# each swapped cell. A swap changes no wire.
 HOLD_SWAP := HOLD_SWAP_TARGET=5 HOLD_SWAP_SETUP=10
 $(eval $(call stage,$(TOP),hold_swap,eco,flow/top/hold_swap.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_$(TOP)) $(HOLD_SWAP),\
   CORNERS="ss ff" $(HOLD_SWAP) HOLD_SWAP_STEP=extract $(OPENROAD_TOP) flow/top/hold_swap.tcl && \

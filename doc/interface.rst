@@ -61,7 +61,8 @@ Ports of accel_top
      - out
      - 64
      - ``clk``
-     - candidate word (registered)
+     - candidate word, selected from the two registered entries of the output
+       queue, defined while ``cand_valid`` is 1
    * - ``cand_valid``
      - out
      - 1
@@ -71,8 +72,8 @@ Ports of accel_top
      - in
      - 1
      - ``clk``
-     - the receiver takes the word at this edge (drives the output register's
-       load enable directly, not registered)
+     - the receiver takes the word at this edge (goes unregistered to the output
+       queue's read pointer, full flags and ``cand_valid``)
    * - ``hsel``
      - in
      - 1
@@ -140,7 +141,8 @@ Ports of accel_top
      - scan chain outputs, stitched by the flow
 
 Apart from ``cand_ready``, ``scan_en`` and the scan chains, all inputs are
-registered next to their pins and all outputs come from registers.
+registered next to their pins. All outputs come from registers, except
+``cand_data``, which a registered pointer selects from two registered entries.
 
 
 Ports of accel_lane
@@ -414,7 +416,7 @@ A word is transferred at each rising ``clk`` edge at which ``cand_valid`` and
 ``cand_ready`` are both 1. Once ``cand_valid`` is 1 it stays 1, with ``cand_data``
 unchanged, until the word is taken. Only a core reset withdraws a word.
 ``cand_ready`` may change in any cycle, and words can follow each other in
-consecutive cycles. Each segment sends its list best first with bit 63 set on
+consecutive cycles. ``cand_data`` is defined only while ``cand_valid`` is 1. Each segment sends its list best first with bit 63 set on
 its last word, and a segment without kept sums sends nothing. While
 ``cand_ready`` is low the engine stalls, and no word is lost or repeated.
 

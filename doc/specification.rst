@@ -96,7 +96,7 @@ the last pass of a segment the list leaves on ``cand_data``, best first.
      - register stage for each lane's spectrum bus and credits
    * - ``cand_out``
      - top
-     - candidate FIFO and output register
+     - candidate FIFO and two-entry output queue
    * - ``index_accum``
      - lane
      - sample index of each output sample
@@ -197,9 +197,12 @@ The top's port budgets are 350 ps for the time series, 500 ps for the candidates
 and 900 ps for AHB-Lite, in and out, and 20% of the shift period for the scan
 ports. A budget counts from the mean clock arrival at the port registers, and
 all minimum input delays are 0 ns. Top inputs are registered next to their
-pins and outputs come from registers, with three exceptions. ``cand_ready``
-drives the load enable of the output register directly, because a registered
-ready would send a word twice or drop one. The next values of ``hreadyout`` and
+pins and outputs come from registers, with three exceptions. ``cand_data`` is
+selected from the two entries of the candidate output queue by its read pointer,
+and ``cand_ready`` goes unregistered to that pointer, the two entries' full flags
+and the ``cand_valid`` register, because a registered ready would send a word twice
+or drop one. The queue's entries are filled from the candidate FIFO on registered
+state only, so ``cand_ready`` reaches four flops and no load enable. The next values of ``hreadyout`` and
 ``hresp`` are computed from the raw AHB-Lite pins, so that the slave can answer in
 the first data-phase cycle. ``scan_en`` goes through a buffer tree, unregistered,
 to all scan flops and clock gates, is timed in the shift mode and is held at 0 in
@@ -785,7 +788,7 @@ full pass at the utilization of the plan, rounded up to the 1.728 x 2.16 µm gri
 of sites and rows. The top's bounding box follows from the partition outlines,
 the hub and the west strip. Later RTL changes need a reason from a report, a
 review or a failing test.
-Three such changes have been made, and the README lists them with their
+Four such changes have been made, and the README lists them with their
 reasons. Two were for the sign-off's comparison of the netlist with the RTL;
 neither moves a port or changes the behaviour at the ports by a cycle. The
 third, for the four-state reset simulation, changes how the fabric slave ends
@@ -793,7 +796,15 @@ a HOLD in reset: a transfer captured in reset is held while one of the last
 two address phases was accepted, so that from an unknown power-up state
 ``hreadyout`` is 1 after the third rising ``hclk`` edge with ``hresetn`` low,
 as Santiam-ACS interface, section Resets at the ports, requires. It
-moves no port and changes no cycle from a known state.
+moves no port and changes no cycle from a known state. The fourth puts a
+two-entry output queue behind the candidate FIFO in place of the output
+register. In every routed top run from r06 to r13 the worst setup path of the
+top started at ``cand_ready`` and ended at the 64 load enables of that register,
+and the same cone held the shortest hold paths at FF. With the queue,
+``cand_ready`` reaches four flops. The words, their order and the last-word
+markers on ``cand_data`` are unchanged. The queue holds one word more than the
+register did, so under back-pressure a list leaves ``u_sum`` up to one cycle
+sooner and ``seg_done`` and the next segment's start may come earlier.
 
 .. list-table::
    :header-rows: 1
@@ -836,11 +847,9 @@ each puts its first buffer, with its delay padding, in a slot of its own on a
 grid around it, so that some forty large clock buffers do not stand in one
 spot of the grid: with them together, run r10's static drop on VDD was
 2.065% there, against 2%; with the slots, run r11's is 1.80%, at a bank's own
-supply pins. The ``cand_data`` and ``cand_valid`` registers
-aim 12 ps before the common target, so that the short paths from
-``cand_ready`` meet hold however the port's reference register is picked
-(the top's registers or every register of both levels); the port's setup
-paths into them keep +19.9 ps at SS in run r11.
+supply pins. The candidate output queue's registers hang on the common
+target like every other top register, and the short paths from ``cand_ready``
+get their hold buffers from the repairs like those of any other input.
 
 All register and SRAM clock pins of the design aim at one insertion delay of
 500 ps at SS, against a limit of 600 ps. We split it into about 250 ps in the top

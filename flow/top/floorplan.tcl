@@ -275,10 +275,9 @@ place_pin_row rst_n [expr {$channel_middle + 2}] 0 [expr {$channel_middle + 2}] 
 set west_top [expr {$half_height - $die_margin}]
 set candidate_top [expr {$sum_y + $sum_height}]
 set ahb_top [expr {$candidate_top + 0.6 * ($west_top - $candidate_top)}]
-# cand_ready and cand_valid sit mid-row, between cand_data[31] and cand_data[32]:
-# cand_ready drives the load enable of all 65 cand_out registers, and at the row's end
-# (r07) its input buffer stood 110 um of wire from that logic, on a path that missed
-# setup by 102 ps.
+# cand_ready and cand_valid sit mid-row, between cand_data[31] and cand_data[32], so
+# that the candidate queue's pointer reaches every data pin over half the row. At the
+# row's end (r07) cand_ready's input buffer stood 110 um of wire from its logic.
 set cand_data_ports [port_names {cand_data[*]}]
 if {[llength $cand_data_ports] != 64} {
   error "expected 64 cand_data ports, found [llength $cand_data_ports]"

@@ -1,12 +1,10 @@
 # Hold fix by threshold-voltage swap on the routed top, after the ECO
 #
-# The tree stage keeps cand_ready's load-enable cone and the cand_data registers' input
-# nets out of every repair (dont_touch), so no hold buffer can go on those paths, and
-# their hold at FF rests on the port budget's reference register, which is picked on
-# the extracted tree. This stage extracts the routed database (HOLD_SWAP_STEP=extract,
-# in a session of its own, as in the ECO), then reads the SDC again on those parasitics,
-# so that the budgets count from a register picked on the extracted tree, as sign-off
-# picks it, and for each endpoint
+# The ECO routes every net again from its guides, so its hold repair is judged on
+# parasitics that the final wires no longer have. This stage extracts the routed
+# database (HOLD_SWAP_STEP=extract, in a session of its own, as in the ECO), then reads
+# the SDC again on those parasitics, so that the budgets count from a register picked on
+# the extracted tree, as sign-off picks it, and for each endpoint
 # whose hold slack is under HOLD_SWAP_TARGET ps it swaps a cell of its worst hold path to
 # the next slower threshold voltage (SLVT to LVT, LVT to RVT). A swap keeps the cell's
 # footprint and pins, so no wire changes. A swap stands only when the endpoint's hold
