@@ -312,6 +312,7 @@ handoff: layout views $(TOP_VIEW_FILES)
 	done
 	@for level in $(PARTITIONS); do cp constraints/partition.sdc $(HANDOFF)/$$level/ || exit 1; done
 	@cp constraints/accel_top.sdc $(HANDOFF)/$(TOP)/
+	@$(MAKE) --no-print-directory handoff-manifest
 	@ls -l $(HANDOFF)/*
 
 # Full sign-off from a clean checkout: every level to GDS, the command in every mode at
@@ -353,3 +354,6 @@ signoff: handoff $(foreach level,$(LEVELS),signoff-$(level))
 # Scan shift and four-state reset simulations, and the project's own checks of the
 # final design
 include mk/scan.mk mk/checks.mk
+
+# Partition budgets, clock arrivals and flat paths for the hand-off, and its manifest
+include mk/handoff.mk

@@ -13,3 +13,6 @@ lane partitions and one summing partition.
   fixes and the runs that cover them.
 * `Protocol models <models.rst>`_ describes the Murphi models of the gather path
   and of segment ownership, and what they found.
+* `Integration notes <integration.rst>`_ gives the chip team the block's outline,
+  pins, supply grid, clocks, resets, port budgets, scan chains, power and
+  known weaknesses, and how each hand-off view is rebuilt.

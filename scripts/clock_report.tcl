@@ -12,27 +12,7 @@ result [expr {[llength $unannotated] == 0 && $partial == 0}] "parasitics" \
   "[llength $unannotated] drivers of loaded nets unannotated[expr {[llength $unannotated] ? ", e.g. [lindex $unannotated 0]" : ""}], $partial partially annotated (limit 0)"
 
 # Sinks: every edge-triggered register and every SRAM and bank clock pin
-# OpenSTA counts the SRAM among the registers, so each pin is kept once, by name.
-set sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
-}
-foreach {master pin_names} {fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}} {
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
-    foreach pin_name $pin_names {
-      set pin [get_pins [get_full_name $cell]/$pin_name]
-      dict set sinks [get_full_name $pin] $pin
-    }
-  }
-}
-
-# A clock pin's arrival is taken midway between its early and late arrival, which
-# leaves out the symmetric OCV derates of the SDC.
-proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  return [list [expr {($early + $late) / 2.0}] $late]
-}
+set sinks [clock_sinks]
 
 # OpenSTA 3.1 crashes on a pin's arrival property before the first timing update, so a
 # report runs first.
@@ -97,40 +77,21 @@ foreach clock [lsort [array names arrivals]] {
 }
 
 # Partition pin latencies against their budgets
-# OpenSTA keeps no arrival on a hierarchical pin, so each partition's clock pin is read
-# at the earliest cell input on its net inside the partition, usually the root buffer of
-# its tree a few microns from the pin.
 if {$level eq "accel_top"} {
   set budget_file [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : "flow/top/clock_budget.tcl"}]
-  set budgets {}
-  if {[file isfile $budget_file]} {
-    set file [open $budget_file]
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*set\s+(lane|sum)_clock_budget\s+([-0-9.]+)\s*$} $line -> kind value]} {
-        dict set budgets $kind $value
-      }
-    }
-    close $file
-  }
+  set budgets [clock_budgets $budget_file]
   foreach {instance module} $partitions {
     set kind [expr {$module eq "accel_lane" ? "lane" : "sum"}]
-    set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
     if {![dict exists $budgets $kind]} {
       result 0 "$instance clock pin" "no ${kind}_clock_budget in $budget_file"
       continue
     }
-    if {[llength $loads] == 0} {
+    set pin_arrival [partition_pin_arrival $instance]
+    if {[llength $pin_arrival] == 0} {
       result 0 "$instance clock pin" "no cell behind $instance/clk"
       continue
     }
-    set latency Inf
-    foreach pin $loads {
-      set time [lindex [arrival $pin] 0]
-      if {$time < $latency} {
-        set latency $time
-        set nearest [get_full_name $pin]
-      }
-    }
+    lassign $pin_arrival latency nearest
     set budget [dict get $budgets $kind]
     result [expr {abs($latency - $budget) <= $budget_tolerance}] "$instance clock pin" \
       [format "%.1f ps at %s, budget %.1f ps, off by %+.1f ps (limit %.0f ps)" $latency \

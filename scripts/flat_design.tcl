@@ -11,7 +11,7 @@ file mkdir $out_dir
 # Results
 # Each line reads PASS or FAIL, the item, its figure and its limit, or INFO for a figure
 # without a limit. The file is written at the end, or when an input stops the session.
-set name [expr {$check eq "clock_report" ? "clock_report_$level" : "flat_timing_${mode}_$corner"}]
+set name [expr {$check eq "clock_report" ? "clock_report_$level" : "${check}_${mode}_$corner"}]
 set results {}
 set failures 0
 
@@ -180,4 +180,76 @@ foreach pin_name [split [string trim $unannotated_list] \n] {
   if {![regexp {Number of loads: (\d+)} $net_report -> loads] || $loads > 0} {
     lappend unannotated $pin_name
   }
+}
+
+# Clock sinks: every edge-triggered register and every SRAM and bank clock pin, as a
+# dictionary of pin names and pins. OpenSTA counts the SRAM among the registers, so
+# each pin is kept once, by name.
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach {master pin_names} {fakeram_256x64 {clk} fakeregfile_64x64 {rclk wclk}} {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      foreach pin_name $pin_names {
+        set pin [get_pins [get_full_name $cell]/$pin_name]
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# A clock pin's arrival is taken midway between its early and late arrival, which
+# leaves out the symmetric OCV derates of the SDC.
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [list [expr {($early + $late) / 2.0}] $late]
+}
+
+# Partition clock pin budgets (lane and sum) from the tree stage's budget file
+proc clock_budgets {budget_file} {
+  set budgets {}
+  if {[file isfile $budget_file]} {
+    set file [open $budget_file]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*set\s+(lane|sum)_clock_budget\s+([-0-9.]+)\s*$} $line -> kind value]} {
+        dict set budgets $kind $value
+      }
+    }
+    close $file
+  }
+  return $budgets
+}
+
+# OpenSTA keeps no arrival on a hierarchical pin, so a partition's clock pin is read at
+# the earliest cell input on its net inside the partition, usually the root buffer of
+# its tree a few microns from the pin. Gives the arrival and that cell input, or
+# nothing when the net has no cell behind it.
+proc partition_pin_arrival {instance} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    return {}
+  }
+  set latency Inf
+  foreach pin $loads {
+    set time [lindex [arrival $pin] 0]
+    if {$time < $latency} {
+      set latency $time
+      set nearest [get_full_name $pin]
+    }
+  }
+  return [list $latency $nearest]
+}
+
+# OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so the
+# shift mode's case analysis would leave every gated register without an arrival. A
+# shift session frees scan_en instead, which times the shift paths together with the
+# functional ones at the shift period. scan_en itself stays at 1 throughout the shift,
+# so no path starts at it.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }

@@ -4,14 +4,8 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set report $out_dir/$name.rpt
 
 # Mode
-# OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so the
-# shift mode's case analysis would leave every gated register without an arrival. The
-# shift session frees scan_en instead, which times the shift paths together with the
-# functional ones at the shift period. scan_en itself stays at 1 throughout the shift,
-# so no path starts at it.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  free_scan_enable
 }
 
 set file [open $report w]
