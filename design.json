@@ -9,9 +9,9 @@
   "bench": {"top": "accel_top_tb", "files": ["tb/accel_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=ahb", "+test=cand_backpressure", "+test=ts_gaps",
-                         "+test=one_bank", "+test=resets", "+test=reset_cycles", "+test=thresh_zero",
-                         "+test=accel_limits", "+test=passes_rewrite", "+test=settings_segment",
-                         "+test=twiddle_guard"]},
+                         "+test=one_bank", "+test=resets", "+test=thresh_zero", "+test=accel_limits",
+                         "+test=settings_updates", "+test=twiddle_guard", "+test=cand_ready",
+                         "+test=cand_stall"]},
   "spec": "doc/specification.rst",
   "model": "model/acs_model.py",
   "macros": ["fakeregfile_64x64", "fakeram_256x64", "accel_lane", "accel_sum"],

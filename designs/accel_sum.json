@@ -31,7 +31,10 @@
     "plusargs": [
       "+test=prompt",
       "+test=stress",
-      "+test=settings"
+      "+test=settings",
+      "+test=backpressure",
+      "+test=serial",
+      "+test=scales"
     ]
   },
   "spec": "doc/specification.rst",

@@ -122,7 +122,7 @@ sign-off and the project's checks.
        and the twiddle window during a core reset get ERROR. At the end of a
        core reset the whole set is sent again and applied whole. A fabric
        reset alone leaves the engine on its last applied settings.
-     - ``resets``, ``reset_cycles``
+     - ``resets``
    * - 11
      - The output stage must load its next word at the edge that takes the
        current one, so a ``cand_ready`` seen one cycle late sends a word twice
@@ -132,7 +132,8 @@ sign-off and the project's checks.
      - ``cand_ready`` drives the output register's load enable directly.
        ``scan_en`` is an unregistered buffer tree, timed in the shift mode and
        held at 0 in the functional mode.
-     - ``cand_backpressure``, scan shift simulation through all chains
+     - ``cand_ready``, ``cand_stall``, ``cand_backpressure``, scan shift simulation
+       through all chains
    * - 12
      - With eight passes, writing 6 to the pass count during pass 6 means the
        last-pass test never matches. ``ts_ready`` then stays low for good and
@@ -141,7 +142,7 @@ sign-off and the project's checks.
      - Settings are latched at the first pass of each segment, the segment
        number and a last-pass flag travel with each pass, and a count of 0 gets
        ERROR.
-     - ``passes_rewrite``, ``ahb``
+     - ``settings_updates``, ``ahb``
    * - 13
      - With one copy of thresholds and scales in ``u_sum``, the first pass of
        segment ``s+1`` loads new values while the last four spectra of segment
@@ -151,7 +152,7 @@ sign-off and the project's checks.
      - ``u_sum`` keeps two copies, selected by bit 0 of the segment number in
        each spectrum's tag. A copy is loaded at the segment's first pass and
        freed at its ``seg_done``, and a first pass waits for a free copy.
-     - ``settings_segment``, summing bench with two segments, Murphi model of
+     - ``settings_updates``, summing bench with two segments, Murphi model of
        segment ownership
    * - 14
      - A time series with a constant offset puts its energy into bin 0.

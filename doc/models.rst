@@ -262,6 +262,6 @@ cover. The step count is the length of the trace from reset.
 
 The bench cases above are what the counterexamples ask for. Rows 1, 2, 5, 8 and
 9 correspond to runs of the top-level testbench (``workload``, ``ts_gaps``,
-``passes_rewrite``, ``one_bank``). Whether each run reproduces its row's exact
+``settings_updates``, ``one_bank``). Whether each run reproduces its row's exact
 condition, such as ``ts_valid`` held high from reset with ENABLE at 0, has not
 been checked row by row yet.

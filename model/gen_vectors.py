@@ -277,6 +277,23 @@ def generate(cases):
         ["Tones at bins 707.36 and 1022, lanes at -2, -1, +1 and 0 times 2^-17, 1 segment of 1 pass,",
          "S1 only, THRESH1 2000: the strongest sum is lane 3's at bin 1022"], table)
 
+    # Out-of-range trials sweep the segment at up to one new word per cycle.
+    # Lanes 0 and 1 sweep up at the start and lanes 2 and 3 at the end, each
+    # pair at two rates, so their heads often ask one bank for different
+    # words. Lanes 2 and 3 hold the large sample 0 for most of the pass, which
+    # gives their trials the whole list.
+    rng = np.random.default_rng(1006)
+    samples = clip_samples(noise(rng))
+    samples[0] = 127
+    samples[-1] = 0
+    starts = [-(5 * LIMIT + 0x3456), -(4 * LIMIT + 0x1111), 4 * LIMIT + 0x2222, 5 * LIMIT + 0x5555]
+    writes = settings_writes(1, (0, 0, 0), HARMONIC_SCALES, starts, [0] * 4) + ENABLE_AND_APPLY
+    summary["top_contention"] = write_top(
+        cases / "top_contention", [samples], writes, [],
+        ["Lanes at a = -5.10, -4.03, +4.07 and +5.17 times 2^-10, out of range, 1 segment of 1 pass,",
+         "thresholds 0: lanes 0 and 1 sweep the segment at its start and lanes 2 and 3 at its end"],
+        table)
+
     # Lanes
     lane_cases = []
     rng = np.random.default_rng(2001)

@@ -7,7 +7,7 @@ module accel_sum_tb;
   localparam int MAX_SPECTRA = 128;
   localparam int MAX_SEGMENTS = 32;
   localparam int REPLAYS = 12;
-  localparam int MAX_CAND_WORDS = 512;
+  localparam int MAX_CAND_WORDS = 1024;
   localparam int RESET_CYCLES = 16;
 
   logic clk = 1'b0;
@@ -204,8 +204,10 @@ module accel_sum_tb;
   endfunction
 
   // The list rule of the specification, used to check the bench against the
-  // model's lists and to give the lists of the settings run.
+  // model's lists and to give the lists of the runs with their own spectra or
+  // settings.
   logic [63:0] reference_words [$];
+  int reference_kept = 0;
 
   function automatic logic [15:0] power_of(int spectrum, int k);
     return spectrum_words[spectrum * SPECTRUM_WORDS + k / 4][16 * (k % 4) +: 16];
@@ -254,6 +256,7 @@ module accel_sum_tb;
       end
     end
     keys.rsort();
+    reference_kept = keys.size();
     count = (keys.size() < 32) ? keys.size() : 32;
     for (int i = 0; i < count; i++) begin
       word[23:0] = keys[i][47:24];
@@ -353,6 +356,118 @@ module accel_sum_tb;
     end
   endfunction
 
+  // Generated segments of one pass each, with their lists from the rule above
+  function automatic void start_generated(int segments);
+    passes_total = segments;
+    spectra_total = LANES * segments;
+    segments_total = segments;
+    expected_total = 0;
+    for (int g = 0; g < segments; g++) begin
+      pass_segment[g] = g;
+      pass_first[g] = 1'b1;
+      segment_number[g] = 16'h300 + g;
+      for (int l = 0; l < LANES; l++) begin
+        spectrum_tag[LANES * g + l] = {1'b1, 15'(segment_number[g]), 12'(LANES * g + l)};
+        for (int w = 0; w < SPECTRUM_WORDS; w++) begin
+          spectrum_words[(LANES * g + l) * SPECTRUM_WORDS + w] = '0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_generated();
+    for (int g = 0; g < segments_total; g++) begin
+      reference_list(g);
+      segment_words[g] = reference_words.size();
+      for (int i = 0; i < reference_words.size(); i++) begin
+        expected_words[expected_total + i] = reference_words[i];
+      end
+      expected_total += reference_words.size();
+      $display("segment %0d: scales %04h %04h %04h, thresholds %06h %06h %06h, %0d sums kept, %0d candidate words",
+               segment_number[g], segment_scale[g][0], segment_scale[g][1], segment_scale[g][2],
+               segment_thresh[g][0], segment_thresh[g][1], segment_thresh[g][2], reference_kept, segment_words[g]);
+    end
+  endfunction
+
+  function automatic void set_power(int spectrum, int k, logic [15:0] value);
+    spectrum_words[spectrum * SPECTRUM_WORDS + k / 4][16 * (k % 4) +: 16] = value;
+  endfunction
+
+  // The worst case of the specification: thresholds at 0 and spectra that
+  // rise with bin. Each lane's spectrum lies above the one before it and S1
+  // outweighs S2 and S4, so every S1 beats the 32nd entry, the queue stays
+  // full and harm_sum stalls to the last read of every spectrum.
+  function automatic void make_rising();
+    start_generated(4);
+    for (int g = 0; g < segments_total; g++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 4 * SPECTRUM_WORDS; k++) begin
+          set_power(LANES * g + l, k, 16'(16384 * l + 16 * k + $urandom_range(15)));
+        end
+      end
+      segment_scale[g] = '{16'h0100, 16'h0001, 16'h0001};
+      segment_thresh[g] = '{24'd0, 24'd0, 24'd0};
+    end
+    finish_generated();
+  endfunction
+
+  function automatic logic [15:0] random_power();
+    case ($urandom_range(3))
+      0: return 16'hffff;
+      1: return 16'hf000 | 16'($urandom);
+      default: return 16'($urandom_range(16'hffff, 1));
+    endcase
+  endfunction
+
+  function automatic logic [15:0] random_scale();
+    case ($urandom_range(5))
+      0: return 16'hffff;
+      1: return 16'h0001 << $urandom_range(15);
+      2: return ~(16'h0001 << $urandom_range(15));
+      default: return 16'($urandom_range(16'hffff, 1));
+    endcase
+  endfunction
+
+  // Sparse spectra with full-range powers and scales. One lane holds the
+  // four harmonics of a bin and every lane a few single bins, few enough that
+  // every sum with N of 1 or more is in the list, so each product of a sum and
+  // its scale is seen at the port.
+  function automatic void make_sparse();
+    int spectrum;
+    int base;
+    int singles;
+    start_generated(20);
+    for (int g = 0; g < segments_total; g++) begin
+      for (int h = 0; h < 3; h++) begin
+        segment_scale[g][h] = random_scale();
+        segment_thresh[g][h] = 24'd1;
+      end
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        singles = (attempt < 10) ? 3 : 1;
+        for (int l = 0; l < LANES; l++) begin
+          spectrum = LANES * g + l;
+          for (int w = 0; w < SPECTRUM_WORDS; w++) begin
+            spectrum_words[spectrum * SPECTRUM_WORDS + w] = '0;
+          end
+          if (l == g % LANES) begin
+            base = $urandom_range(255, 1);
+            for (int m = 1; m <= 4; m++) begin
+              set_power(spectrum, m * base, random_power());
+            end
+          end
+          for (int i = 0; i < singles; i++) begin
+            set_power(spectrum, $urandom_range(1023, 1), random_power());
+          end
+        end
+        reference_list(g);
+        if (reference_kept <= 32) begin
+          break;
+        end
+      end
+    end
+    finish_generated();
+  endfunction
+
   // ---------------------------------------------------------------------
   // the hub and pass control, all driven on the falling edge
 
@@ -360,6 +475,9 @@ module accel_sum_tb;
   int gap_percent = 0;
   int drain_percent = 100;
   bit sending = 1'b0;
+  bit serial_lanes = 1'b0;
+  int word_gap_min = 0;
+  int word_gap_max = 0;
 
   // pass control
   int passes_started = 0;
@@ -373,7 +491,9 @@ module accel_sum_tb;
   int lane_wait [LANES];
   int lane_sent [LANES];
   int lane_freed [LANES];
+  int lane_gap [LANES];
   int spectra_sent = 0;
+  int spectra_freed = 0;
 
   // candidates
   int cand_outstanding = 0;
@@ -414,7 +534,10 @@ module accel_sum_tb;
   endfunction
 
   // Each lane sends its spectra in pass order, each only with a credit and
-  // never within two cycles of its pass start.
+  // never within two cycles of its pass start. With serial lanes a spectrum
+  // starts only once u_sum has freed every spectrum before it in (pass, lane)
+  // order, so harm_sum waits for it, and its words come with gaps like those
+  // of the lane's split, which finishes one bin a cycle.
   function automatic void drive_lanes();
     int index;
     for (int l = 0; l < LANES; l++) begin
@@ -425,7 +548,7 @@ module accel_sum_tb;
         continue;
       end
       if (lane_word[l] == 0) begin
-        if (lane_credits[l] == 0) begin
+        if (lane_credits[l] == 0 || (serial_lanes && spectra_freed < LANES * lane_pass[l] + l)) begin
           continue;
         end
         if (lane_wait[l] < 0) begin
@@ -436,8 +559,14 @@ module accel_sum_tb;
           continue;
         end
         lane_credits[l]--;
+      end else if (lane_gap[l] > 0) begin
+        lane_gap[l]--;
+        continue;
       end else if ($urandom_range(99) < gap_percent) begin
         continue;
+      end
+      if (word_gap_max > 0) begin
+        lane_gap[l] = $urandom_range(word_gap_max, word_gap_min);
       end
       index = LANES * lane_pass[l] + l;
       spec_valid[l] = 1'b1;
@@ -458,6 +587,7 @@ module accel_sum_tb;
     for (int l = 0; l < LANES; l++) begin
       if (spec_credit[l] === 1'b1) begin
         lane_freed[l]++;
+        spectra_freed++;
         check(lane_freed[l] <= lane_sent[l],
               $sformatf("lane %0d gets a spectrum credit only for a spectrum it has sent completely", l));
         lane_credits[l]++;
@@ -539,13 +669,24 @@ module accel_sum_tb;
 
   // ---------------------------------------------------------------------
 
-  task automatic run_cases(bit extreme);
+  typedef enum int {
+    MODEL_CASES,
+    RANDOM_SETTINGS,
+    RISING,
+    SPARSE
+  } stimulus_t;
+
+  task automatic run_cases(stimulus_t stimulus);
     longint start;
     load_vectors();
     check_reference();
-    if (extreme) begin
-      use_random_settings();
-    end
+    case (stimulus)
+      RANDOM_SETTINGS: use_random_settings();
+      RISING: make_rising();
+      SPARSE: make_sparse();
+      default: begin
+      end
+    endcase
     while (cycle <= RESET_CYCLES + 4) begin
       @(negedge clk);
     end
@@ -569,7 +710,7 @@ module accel_sum_tb;
     check(sum_busy === 1'b0, "sum_busy falls once every list has left");
   endtask
 
-  bit extreme_settings;
+  stimulus_t stimulus;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -588,11 +729,12 @@ module accel_sum_tb;
       lane_wait[l] = -1;
       lane_sent[l] = 0;
       lane_freed[l] = 0;
+      lane_gap[l] = 0;
     end
 
     // One call of run_cases: with a call in each branch, Verilator's coverage
     // build emits the task's coroutines three times under one name.
-    extreme_settings = 1'b0;
+    stimulus = MODEL_CASES;
     case (test_name)
       "prompt": begin
       end
@@ -605,11 +747,23 @@ module accel_sum_tb;
       "settings": begin
         lane_start_delay_max = 200;
         drain_percent = 60;
-        extreme_settings = 1'b1;
+        stimulus = RANDOM_SETTINGS;
+      end
+      "backpressure": begin
+        stimulus = RISING;
+      end
+      "serial": begin
+        serial_lanes = 1'b1;
+        word_gap_min = 3;
+        word_gap_max = 6;
+      end
+      "scales": begin
+        lane_start_delay_max = 50;
+        stimulus = SPARSE;
       end
       default: fail_now({"unknown test '", test_name, "'"});
     endcase
-    run_cases(extreme_settings);
+    run_cases(stimulus);
     report_end();
   end
 

@@ -11,6 +11,13 @@ module accel_top_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
 
+  // Copies of the thresholds-0 segment fed while cand_ready is held low, more
+  // than the engine can take in before the time-series port stops
+  localparam int STALL_SEGMENTS = 6;
+
+  // 16 hclk cycles and the synchronizer's margin, in clk cycles
+  localparam int STATUS_AGE_CYCLES = 36;
+
   // Outputs answer a reset pin by the third rising edge after it falls, so
   // they are judged in reset from this many falling edges on.
   localparam int RESET_ENTRY_CYCLES = 3;
@@ -44,6 +51,7 @@ module accel_top_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HOLD = 3;
+  localparam int READY_PATTERN = 4;
 
   // clocks, resets and ports
   logic clk = 1'b0;
@@ -296,6 +304,7 @@ module accel_top_tb;
   int core_reset_left = 0;
   int core_low_cycles = 0;
   int core_high_cycles = 0;
+  int core_last_low_cycles = 0;
   bit core_reset_done = 1'b0;
 
   bit ts_enable = 1'b0;
@@ -317,12 +326,35 @@ module accel_top_tb;
   bit cand_enable = 1'b0;
   bit cand_compare = 1'b1;
   logic [63:0] cand_expect [$];
+  logic [63:0] cand_reference [$];
   logic [63:0] cand_seen [$];
   longint cand_seen_cycle [$];
   int cand_compared = 0;
   int cand_last_marks = 0;
   bit cand_waiting = 1'b0;
   logic [63:0] cand_waiting_data = '0;
+
+  // A pattern of period N holds cand_ready high in one cycle of N, or low in
+  // one cycle of N, counted from the first cycle of its group that offers a
+  // word. The next pattern takes over after pattern_group words.
+  bit pattern_lows [$];
+  int pattern_periods [$];
+  int pattern_phases [$];
+  int pattern_index = 0;
+  int pattern_group = 6;
+  int pattern_taken = 0;
+  int pattern_used = 0;
+  bit pattern_armed = 1'b1;
+  longint pattern_anchor = 0;
+
+  // cand_ready held low for end_hold_cycles on each of the last two words of a list
+  int end_hold_cycles = 0;
+  int end_hold_left = 0;
+  bit end_hold_started = 1'b0;
+  int end_holds = 0;
+
+  // cand_ready values seen in the first cycle after a core reset
+  bit [1:0] first_cycle_ready = 2'b00;
 
   function automatic logic [63:0] ts_word(int index);
     if (index / SEGMENT_WORDS == ts_zero_segment) begin
@@ -346,6 +378,9 @@ module accel_top_tb;
       end
     end else begin
       core_high_cycles++;
+      if (core_low_cycles > 0) begin
+        core_last_low_cycles = core_low_cycles;
+      end
       core_low_cycles = 0;
     end
   endfunction
@@ -359,6 +394,25 @@ module accel_top_tb;
     if (rst_n && core_reset_done && core_high_cycles <= 3) begin
       check(ts_ready === 1'b0, "ts_ready stays low until the synchronized core reset has ended");
     end
+    if (rst_n && core_reset_done && core_high_cycles <= 3 && core_last_low_cycles > RESET_ENTRY_CYCLES) begin
+      check(cand_valid === 1'b0, "cand_valid stays low until the synchronized core reset has ended");
+    end
+    if (core_reset_done) begin
+      check(!$isunknown(cand_valid), "cand_valid is known from the core reset on");
+    end
+  endfunction
+
+  function automatic void select_pattern(int index);
+    pattern_index = index;
+    pattern_taken = 0;
+    pattern_armed = 1'b1;
+    pattern_used++;
+  endfunction
+
+  function automatic void add_pattern(bit low, int period, int phase);
+    pattern_lows.push_back(low);
+    pattern_periods.push_back(period);
+    pattern_phases.push_back(phase);
   endfunction
 
   function automatic void take_candidate(logic [63:0] word);
@@ -378,18 +432,63 @@ module accel_top_tb;
       end
       cand_compared++;
     end
+
+    end_hold_started = 1'b0;
+    if (ready_mode == READY_PATTERN) begin
+      pattern_taken++;
+      if (pattern_taken == pattern_group) begin
+        select_pattern((pattern_index + 1) % pattern_lows.size());
+      end
+    end
+  endfunction
+
+  // the word on offer or the one after it ends its list
+  function automatic bit near_list_end();
+    return cand_data[63] === 1'b1 || (cand_compare && cand_expect.size() > 1 && cand_expect[1][63] === 1'b1);
   endfunction
 
   function automatic void drive_candidates();
     logic ready;
+    int position;
+
+    if (pattern_armed && cand_valid === 1'b1) begin
+      pattern_anchor = cycle;
+      pattern_armed = 1'b0;
+    end
+
     case (ready_mode)
       READY_ALWAYS: ready = 1'b1;
       READY_TOGGLE: ready = cycle[0];
       READY_RANDOM: ready = ($urandom_range(99) < ready_percent);
+      READY_PATTERN: begin
+        position = int'((cycle - pattern_anchor + longint'(pattern_phases[pattern_index]))
+                        % longint'(pattern_periods[pattern_index]));
+        ready = pattern_lows[pattern_index] ? (position != 0) : (position == 0);
+      end
       default: ready = 1'b0;
     endcase
+
+    if (end_hold_cycles > 0 && cand_valid === 1'b1 && near_list_end()) begin
+      if (!end_hold_started) begin
+        end_hold_started = 1'b1;
+        end_hold_left = end_hold_cycles;
+        end_holds++;
+      end
+      if (end_hold_left > 0) begin
+        ready = 1'b0;
+        end_hold_left--;
+      end
+    end
     if (!cand_enable) begin
       ready = 1'b0;
+    end
+
+    // Nothing can be on offer in the first cycle after a core reset, whatever
+    // cand_ready does there.
+    if (cand_enable && rst_n && core_high_cycles == 1 && core_last_low_cycles > RESET_ENTRY_CYCLES) begin
+      check(cand_valid === 1'b0, $sformatf("no candidate on offer in the first cycle after the core reset, cand_ready %0b",
+                                           ready));
+      first_cycle_ready[ready] = 1'b1;
     end
     cand_ready = ready;
 
@@ -397,6 +496,9 @@ module accel_top_tb;
     if (cand_waiting && rst_n && core_high_cycles > 3) begin
       check(cand_valid === 1'b1 && cand_data === cand_waiting_data,
             $sformatf("candidate %016h stays on cand_data until cand_ready takes it", cand_waiting_data));
+    end
+    if (cand_valid === 1'b1) begin
+      check(!$isunknown(cand_data), "cand_data is known while cand_valid is high");
     end
 
     if (cand_enable && cand_valid === 1'b1 && ready) begin
@@ -832,15 +934,80 @@ module accel_top_tb;
     wait_not_busy(enable);
   endtask
 
+  function automatic void expect_word(logic [63:0] word);
+    cand_expect.push_back(word);
+    cand_reference.push_back(word);
+  endfunction
+
   function automatic void expect_case_segment(int source, int out_segment);
     logic [63:0] word;
     for (int i = 0; i < case_cand_count; i++) begin
       if (int'(case_cand[i][62:48]) == source) begin
         word = case_cand[i];
         word[62:48] = 15'(out_segment);
-        cand_expect.push_back(word);
+        expect_word(word);
       end
     end
+  endfunction
+
+  // Words and last markers of each list, counted from the words taken at the
+  // port, against the reference lists from reference_from on. Each list must
+  // also be best first and end with its marker.
+  function automatic void check_list_counts(int reference_from, int seen_from, string what);
+    int expected_words [int];
+    int expected_marks [int];
+    int seen_words [int];
+    int seen_marks [int];
+    int segment;
+    int lists;
+    logic [63:0] word;
+    logic [63:0] next;
+
+    for (int i = reference_from; i < cand_reference.size(); i++) begin
+      segment = int'(cand_reference[i][62:48]);
+      if (!expected_words.exists(segment)) begin
+        expected_words[segment] = 0;
+        expected_marks[segment] = 0;
+      end
+      expected_words[segment]++;
+      expected_marks[segment] += int'(cand_reference[i][63]);
+    end
+    for (int i = seen_from; i < cand_seen.size(); i++) begin
+      word = cand_seen[i];
+      segment = int'(word[62:48]);
+      if (!seen_words.exists(segment)) begin
+        seen_words[segment] = 0;
+        seen_marks[segment] = 0;
+      end
+      seen_words[segment]++;
+      seen_marks[segment] += int'(word[63]);
+      if (i + 1 < cand_seen.size()) begin
+        next = cand_seen[i + 1];
+        check(word[63] == (next[62:48] != word[62:48]),
+              $sformatf("%s: the marker ends each list, seen %s then %s", what, describe(word), describe(next)));
+        if (next[62:48] == word[62:48]) begin
+          check({word[23:0], ~word[33:24], ~word[45:34], ~word[47:46]} > {next[23:0], ~next[33:24], ~next[45:34], ~next[47:46]},
+                $sformatf("%s: a list is sent best first, seen %s then %s", what, describe(word), describe(next)));
+        end
+      end else begin
+        check(word[63], $sformatf("%s: the last word taken ends its list, seen %s", what, describe(word)));
+      end
+    end
+
+    lists = 0;
+    foreach (expected_words[s]) begin
+      check(seen_words.exists(s) && seen_words[s] == expected_words[s],
+            $sformatf("%s: segment %0d sends %0d words, seen %0d", what, s, expected_words[s],
+                      seen_words.exists(s) ? seen_words[s] : 0));
+      check(seen_marks.exists(s) && seen_marks[s] == expected_marks[s],
+            $sformatf("%s: segment %0d sends %0d last markers, seen %0d", what, s, expected_marks[s],
+                      seen_marks.exists(s) ? seen_marks[s] : 0));
+      lists += expected_marks[s];
+    end
+    foreach (seen_words[s]) begin
+      check(expected_words.exists(s), $sformatf("%s: %0d words of segment %0d, which sends none", what, seen_words[s], s));
+    end
+    $display("%s: %0d words in %0d lists, counted per segment", what, cand_seen.size() - seen_from, lists);
   endfunction
 
   // Segments out_first to out_first + count - 1. With repeat_case the case's
@@ -899,6 +1066,18 @@ module accel_top_tb;
     reg_read(addr, data, x);
     expect_read(x, value, what);
   endtask
+
+  // Between two tests of one run the stream stops and cand_ready goes back
+  // to always, so nothing enters before the next test's own bring-up.
+  function automatic void quiet_ports();
+    ts_enable = 1'b0;
+    ts_limit = 0;
+    ts_long_gap_permille = 0;
+    ts_pause_word = -1;
+    ready_mode = READY_ALWAYS;
+    end_hold_cycles = 0;
+    cand_compare = 1'b1;
+  endfunction
 
   // the usual bring-up: resets, twiddles, case registers with ENABLE
   task automatic bring_up(string name);
@@ -1377,6 +1556,202 @@ module accel_top_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // candidate port: ready patterns, list ends, a full back-up and resets
+
+  // Every phase of cand_ready toggling, of high one cycle in N and of low one
+  // cycle in N, six words each, over copies of the thresholds-0 segment. Then
+  // random ready with cand_ready held low over the last two words of each
+  // list, and the workload's lists under random ready of 10%, 50% and 90%.
+  task automatic test_cand_ready();
+    int periods [$];
+    int segments;
+    int first;
+    int reference_from;
+    int seen_from;
+    int marks;
+    int percents [3];
+
+    watchdog_cycles = 300000;
+    bring_up("thresh_zero");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      add_pattern(1'b0, 2, phase);
+    end
+    periods = '{3, 4, 5, 7};
+    foreach (periods[i]) begin
+      for (int phase = 0; phase < periods[i]; phase++) begin
+        add_pattern(1'b0, periods[i], phase);
+        add_pattern(1'b1, periods[i], phase);
+      end
+    end
+    pattern_group = 6;
+    pattern_used = 0;
+    select_pattern(0);
+    ready_mode = READY_PATTERN;
+    segments = (pattern_lows.size() * pattern_group + case_cand_count - 1) / case_cand_count;
+    expect_segments(0, segments, 1'b1);
+    start_stream(segments, 100);
+    finish_segments(segments, segments, 0, "cand_ready, ready patterns");
+    check(pattern_used > pattern_lows.size(), $sformatf("cand_ready: all %0d ready patterns ran, seen %0d",
+                                                        pattern_lows.size(), pattern_used));
+    check_list_counts(0, 0, "cand_ready, ready patterns");
+
+    // list ends
+    reference_from = cand_reference.size();
+    seen_from = cand_seen.size();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    end_holds = 0;
+    expect_segments(segments, 4, 1'b1);
+    ts_limit = (segments + 4) * SEGMENT_WORDS;
+    for (int s = 0; s < 4; s++) begin
+      end_hold_cycles = 1 + 2 * s;
+      wait_last_marks(segments + s + 1, 20000);
+    end
+    finish_segments(segments + 4, segments + 4, 0, "cand_ready, list ends");
+    end_hold_cycles = 0;
+    check(end_holds == 8, $sformatf("cand_ready: ready held low over 8 words at list ends, seen %0d", end_holds));
+    check_list_counts(reference_from, seen_from, "cand_ready, list ends");
+
+    // random ready over the workload
+    first = segments + 4;
+    marks = cand_last_marks;
+    reference_from = cand_reference.size();
+    seen_from = cand_seen.size();
+    load_case("workload");
+    write_case_regs();
+    for (int s = 0; s < case_segments; s++) begin
+      expect_case_segment(s, first + s);
+    end
+    ts_offset = first * SEGMENT_WORDS;
+    ts_source_words = case_segments * SEGMENT_WORDS;
+    ts_limit = (first + case_segments) * SEGMENT_WORDS;
+    percents = '{10, 50, 90};
+    for (int s = 0; s < case_segments; s++) begin
+      ready_percent = percents[s % 3];
+      if (case_segment_words[s] > 0) begin
+        marks++;
+        wait_last_marks(marks, 30000);
+      end
+    end
+    finish_segments(first + case_segments, first + case_total_passes(), case_clamps, "cand_ready, workload");
+    check_list_counts(reference_from, seen_from, "cand_ready, workload");
+  endtask
+
+  task automatic wait_input_stalled(int low_cycles, longint limit_cycles, string what);
+    longint start;
+    int low;
+    start = cycle;
+    low = 0;
+    while (low < low_cycles) begin
+      if (cycle - start > limit_cycles) begin
+        fail_now($sformatf("%s: ts_ready never stayed low for %0d cycles (word %0d)", what, low_cycles, ts_index));
+      end
+      @(negedge clk);
+      low = (ts_ready === 1'b0) ? low + 1 : 0;
+    end
+  endtask
+
+  // While lists leave, SEGMENTS_DONE never goes back, and it counts at
+  // least the lists whose last word was taken 16 hclk cycles before the read.
+  task automatic drain_reading_status(int seen_from, longint limit_cycles, string what);
+    ahb_xfer_t x;
+    int index;
+    int previous;
+    int finished;
+    int reads;
+    longint start;
+    start = cycle;
+    previous = 0;
+    reads = 0;
+    while (cand_expect.size() != 0) begin
+      if (cycle - start > limit_cycles) begin
+        fail_now($sformatf("%s: %0d expected candidate words never came", what, cand_expect.size()));
+      end
+      index = ahb_queue(1'b0, REG_STATUS, '0);
+      ahb_wait(index);
+      x = ahb_log[index];
+      finished = 0;
+      for (int i = seen_from; i < cand_seen.size(); i++) begin
+        if (cand_seen[i][63] && cand_seen_cycle[i] + STATUS_AGE_CYCLES < x.start_cycle) begin
+          finished++;
+        end
+      end
+      check(!x.aborted && x.resp === 1'b0, {what, ": STATUS read gets OKAY"});
+      check(int'(x.rdata[31:16]) >= previous,
+            $sformatf("%s: SEGMENTS_DONE never goes back, %0d after %0d", what, x.rdata[31:16], previous));
+      check(int'(x.rdata[31:16]) >= finished,
+            $sformatf("%s: SEGMENTS_DONE %0d at clk cycle %0d, while %0d lists had left 16 hclk cycles before",
+                      what, x.rdata[31:16], x.start_cycle, finished));
+      previous = int'(x.rdata[31:16]);
+      reads++;
+    end
+    $display("%s: %0d STATUS reads while the lists left", what, reads);
+  endtask
+
+  // With cand_ready held low from the start the first word waits, u_sum, the
+  // spectrum buffers and the lanes fill, the halves are not released and
+  // ts_ready falls for good. After the release every list follows in order.
+  // Then, twice, a core reset hits the backed-up engine with a word on offer,
+  // and cand_ready is high and then low in the first cycle after it.
+  task automatic test_cand_stall();
+    logic [31:0] status;
+    int stored;
+    int next_segment;
+
+    watchdog_cycles = 300000;
+    bring_up("thresh_zero");
+
+    ready_mode = READY_HOLD;
+    expect_segments(0, STALL_SEGMENTS, 1'b1);
+    start_stream(STALL_SEGMENTS, 100);
+    wait_input_stalled(6000, 100000, "cand_stall");
+    stored = ts_index;
+    $display("cand_stall: with cand_ready low from the start the input stops after %0d words", stored);
+    check(stored < STALL_SEGMENTS * SEGMENT_WORDS,
+          $sformatf("cand_stall: the input stops before all %0d segments are in, seen %0d words", STALL_SEGMENTS, stored));
+    check(cand_valid === 1'b1 && cand_seen.size() == 0, "cand_stall: the first word waits on cand_data");
+    read_status(status);
+    check(status[31:16] == 16'd0 && status[STATUS_ENGINE_IDLE] == 1'b0,
+          $sformatf("cand_stall: STATUS shows no segment done and the engine busy while the first list waits, seen %08h",
+                    status));
+    wait_clk(2000);
+    check(ts_index == stored, "cand_stall: no time-series word is taken while the output is backed up");
+
+    ready_mode = READY_ALWAYS;
+    drain_reading_status(0, 100000, "cand_stall, release");
+    finish_segments(STALL_SEGMENTS, STALL_SEGMENTS, 0, "cand_stall, release");
+    check_list_counts(0, 0, "cand_stall, release");
+
+    first_cycle_ready = 2'b00;
+    next_segment = STALL_SEGMENTS;
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = READY_HOLD;
+      ts_limit = (next_segment + 2) * SEGMENT_WORDS;
+      while (cand_valid !== 1'b1) begin
+        @(negedge clk);
+      end
+      wait_clk(200 + 37 * round);
+      core_reset_left = CORE_RESET_CYCLES;
+      wait_core_in_reset();
+
+      // the waiting word and the rest of its list are lost
+      cand_expect.delete();
+      expect_segments(0, 2, 1'b1);
+      ts_limit = 2 * SEGMENT_WORDS;
+      ready_mode = (round == 0) ? READY_ALWAYS : READY_HOLD;
+      wait_core_reset_over();
+      wait_not_busy(1'b1);
+      ready_mode = READY_TOGGLE;
+      finish_segments(2, 2, 0, $sformatf("cand_stall, lists after a core reset with cand_ready %0d in the first cycle",
+                                         1 - round));
+      next_segment = 2;
+    end
+    check(first_cycle_ready == 2'b11,
+          $sformatf("cand_stall: cand_ready high and low in the first cycle after a core reset, seen %02b", first_cycle_ready));
+  endtask
+
+  // ---------------------------------------------------------------------
   // one bank: every lane asks for the same word
 
   logic [63:0] lane_spectrum [SEGMENT_WORDS];
@@ -1427,7 +1802,7 @@ module accel_top_tb;
       word[47:46] = ~keys[i][1:0];
       word[62:48] = 15'(segment);
       word[63] = (i == count - 1);
-      cand_expect.push_back(word);
+      expect_word(word);
     end
   endfunction
 
@@ -1516,6 +1891,17 @@ module accel_top_tb;
     ts_source_words = SEGMENT_WORDS;
     ts_limit = 2 * SEGMENT_WORDS;
     finish_segments(2, 1 + case_segment_passes[0], 0, "one_bank, lanes on neighbouring words");
+
+    // Part three, as segment 2: lanes outside the coefficient range sweep
+    // the segment at up to one new word a cycle, two at its start and two
+    // at its end, so their heads meet on one bank with different words and
+    // the lanes run out of credits and return space.
+    load_case("contention");
+    write_case_regs();
+    expect_case_segment(0, 2);
+    ts_offset = 2 * SEGMENT_WORDS;
+    ts_limit = 3 * SEGMENT_WORDS;
+    finish_segments(3, 2 + case_segment_passes[0], case_clamps, "one_bank, lanes on different words of one bank");
   endtask
 
   // Picks one strong sum S of the loaded lane spectrum, at a bin position
@@ -2098,13 +2484,24 @@ module accel_top_tb;
       "cand_backpressure": test_cand_backpressure();
       "ts_gaps": test_ts_gaps();
       "one_bank": test_one_bank();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        quiet_ports();
+        test_reset_cycles();
+      end
       "reset_cycles": test_reset_cycles();
       "thresh_zero": test_thresh_zero();
       "accel_limits": test_accel_limits();
+      "settings_updates": begin
+        run_updates_case("passes_rewrite", 1'b1);
+        quiet_ports();
+        run_updates_case("settings_segment", 1'b0);
+      end
       "passes_rewrite": run_updates_case("passes_rewrite", 1'b1);
       "settings_segment": run_updates_case("settings_segment", 1'b0);
       "twiddle_guard": test_twiddle_guard();
+      "cand_ready": test_cand_ready();
+      "cand_stall": test_cand_stall();
       default: fail_now({"unknown test '", test_name, "'"});
     endcase
     report_end();
