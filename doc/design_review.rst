@@ -7,7 +7,9 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 engine's hazards. Each row below is a fault shown by a failing case, or a
 suspected one that the case did not bear out. Rows 1 to 12 come from the first
 reading of the plan and rows 13 to 18 from a second reading after the first
-fixes. The plan, the specification and the interface specification carry the
+fixes. Rows 21 to 26 come from a review of the candidate output queue that
+replaced the output register after RTL freeze, made against the requirements,
+the specification and the interface specification alone. The plan, the specification and the interface specification carry the
 fixes. Names in the last column are runs of the top-level testbench
 (``+test=NAME``), the partition testbenches, the reference model's tests, or
 sign-off and the project's checks.
@@ -129,7 +131,9 @@ sign-off and the project's checks.
        or loses one. A registered ``scan_en`` shifts chain data into itself or
        captures twice.
      - high
-     - ``cand_ready`` drives the output register's load enable directly.
+     - ``cand_ready`` drives the output register's load enable directly (until
+       the output queue of row 21 replaced the register; a ready seen late is
+       still never possible, since the queue takes ``cand_ready`` unregistered).
        ``scan_en`` is an unregistered buffer tree, timed in the shift mode and
        held at 0 in the functional mode.
      - ``cand_ready``, ``cand_stall``, ``cand_backpressure``, scan shift simulation

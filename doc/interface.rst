@@ -416,7 +416,9 @@ A word is transferred at each rising ``clk`` edge at which ``cand_valid`` and
 ``cand_ready`` are both 1. Once ``cand_valid`` is 1 it stays 1, with ``cand_data``
 unchanged, until the word is taken. Only a core reset withdraws a word.
 ``cand_ready`` may change in any cycle, and words can follow each other in
-consecutive cycles. ``cand_data`` is defined only while ``cand_valid`` is 1. Each segment sends its list best first with bit 63 set on
+consecutive cycles. When several words wait in the top and ``cand_ready`` stays
+1, they leave in consecutive cycles. ``cand_data`` is defined only while
+``cand_valid`` is 1. Each segment sends its list best first with bit 63 set on
 its last word, and a segment without kept sums sends nothing. While
 ``cand_ready`` is low the engine stalls, and no word is lost or repeated.
 
