@@ -216,6 +216,67 @@ sign-off and the project's checks.
      - high
      - ``ts_ready`` is computed as if the offered word is taken.
      - model ``segments``; the bench case is listed in the protocol models document and not yet matched to a run
+   * - 21
+     - The queue, filled whenever the entry under the write pointer is empty,
+       fills from an empty candidate FIFO at the first edge after reset. An
+       unwritten word then goes out, and the credit returned for it lets
+       ``u_sum`` overrun the FIFO and lose a word.
+     - medium
+     - An entry is filled only when the FIFO holds a word and the entry's flag
+       is 0, both from registers, and the credit pulse is registered from that
+       fill. An assertion in ``cand_out`` checks that the FIFO never takes a
+       fifth word.
+     - every top run (the candidate monitor compares each word with the model's
+       list, in order)
+   * - 22
+     - ``cand_data`` comes from a 2:1 select after the two entries, not
+       straight from a register, against the rule that top outputs come from
+       registers. A ``cand_valid`` decoded from the flags can glitch after an
+       edge.
+     - medium
+     - Written into both specifications as an exception with its reason.
+       ``cand_valid`` has a register of its own, loaded with the next value of
+       the flag under the next read pointer, so ``cand_ready`` reaches four
+       registers of the RTL. The output paths are judged against the 500 ps budget at
+       sign-off.
+     - sign-off timing of the top at SS; ``cand_ready``, ``cand_stall``
+   * - 23
+     - The tree stage's step that finds the old output register by name, aims
+       its taps early and keeps its cone from the repairs would match nothing,
+       or fail, once the register is gone.
+     - medium
+     - The step is removed with the change. The queue's registers take the
+       common target, and the repairs buffer the short paths from
+       ``cand_ready`` like those of any other input.
+     - the top's tree stage log; sign-off hold at FF of the top and the flat
+       design
+   * - 24
+     - A clock gate on the pointer or the flags, with the transfer in its
+       enable, would bring back a tight path from ``cand_ready``.
+     - low
+     - The pointer, the flags and ``cand_valid`` are plain flops. The entries
+       load on the fill alone, which comes from registers.
+     - the top's synthesized netlist of run r15, read for ``u_cand``: no clock
+       gate, and ``cand_ready`` reaches five flops (the four registers and a
+       copy of the read pointer that synthesis made for the select)
+   * - 25
+     - ``cand_data`` shows an unwritten entry whenever the read pointer names
+       one, after reset and between lists, so it is unknown in four-state
+       simulation while ``cand_valid`` is 0.
+     - low
+     - The interface specification states that ``cand_data`` is defined only
+       while ``cand_valid`` is 1. The four-state reset simulation treats
+       ``cand_data`` as data and ``cand_valid`` as control.
+     - four-state reset simulation
+   * - 26
+     - The queue holds one word more than the register did, so under
+       back-pressure ``u_sum`` sends a list up to one cycle sooner, and
+       ``seg_done`` and the next segment may start earlier.
+     - low
+     - Recorded with the changes after RTL freeze. Words, order and last-word
+       markers are unchanged, and the benches compare content and order, not
+       cycles.
+     - ``cand_stall``, ``cand_backpressure``
 
 The gather path (credits, arbitration, combining and in-order returns) and the
 ownership of the two segment halves are model-checked with Murphi at two lanes

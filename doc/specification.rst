@@ -202,7 +202,9 @@ selected from the two entries of the candidate output queue by its read pointer,
 and ``cand_ready`` goes unregistered to that pointer, the two entries' full flags
 and the ``cand_valid`` register, because a registered ready would send a word twice
 or drop one. The queue's entries are filled from the candidate FIFO on registered
-state only, so ``cand_ready`` reaches four flops and no load enable. The next values of ``hreadyout`` and
+state only, so ``cand_ready`` reaches no load enable and four registers of the
+RTL (five flops in the netlist, where synthesis keeps a copy of the read pointer
+for the select). The next values of ``hreadyout`` and
 ``hresp`` are computed from the raw AHB-Lite pins, so that the slave can answer in
 the first data-phase cycle. ``scan_en`` goes through a buffer tree, unregistered,
 to all scan flops and clock gates, is timed in the shift mode and is held at 0 in
@@ -801,7 +803,7 @@ two-entry output queue behind the candidate FIFO in place of the output
 register. In every routed top run from r06 to r13 the worst setup path of the
 top started at ``cand_ready`` and ended at the 64 load enables of that register,
 and the same cone held the shortest hold paths at FF. With the queue,
-``cand_ready`` reaches four flops. The words, their order and the last-word
+``cand_ready`` reaches five flops. The words, their order and the last-word
 markers on ``cand_data`` are unchanged. The queue holds one word more than the
 register did, so under back-pressure a list leaves ``u_sum`` up to one cycle
 sooner and ``seg_done`` and the next segment's start may come earlier.
