@@ -89,6 +89,13 @@ hold-buffers:
 	@rm -f $(CHECKS_DIR)/hold_buffers.txt
 	openroad -python -no_init -exit scripts/hold_buffers.py --out $(CHECKS_DIR)/hold_buffers.txt $(CHECK_DATABASES)
 
+# Hold buffers by the kind of path they delay, a report for the run records
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/hold_classes.txt
+	openroad -python -no_init -exit scripts/hold_classes.py --out $(CHECKS_DIR)/hold_classes.txt $(CHECK_DATABASES)
+
 design-figures:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/design_figures.txt
@@ -98,7 +105,7 @@ design-figures:
 .PHONY: own-checks
 own-checks:
 	@status=0; \
-	for target in flat-timing clock-report hold-buffers design-figures; do \
+	for target in flat-timing clock-report hold-buffers hold-classes design-figures; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -190,6 +197,12 @@ own-checks-selftest:
 	$(call expect,hold_missing,fail,^FAIL read,\
 	  openroad -python -no_init -exit scripts/hold_buffers.py --out $(SELFTEST_DIR)/hold_missing.txt \
 	  $(DESIGN_CASE_LEFS) accel_lane=$(DESIGN_CASE)/missing.def)
+	$(call expect,hold_classes_good,pass,^INFO accel_lane scan hop: 3 cells;^INFO accel_lane input port: 1 cells;^INFO accel_lane output port: 1 cells;^INFO accel_lane functional: 1 cells,\
+	  openroad -python -no_init -exit scripts/hold_classes.py --out $(SELFTEST_DIR)/hold_classes_good.txt \
+	  $(DESIGN_CASE_LEFS) accel_lane=tests/cases/hold_classes/accel_lane.def)
+	$(call expect,hold_classes_unconnected,fail,^FAIL hold classes: hold0 has an unconnected input,\
+	  openroad -python -no_init -exit scripts/hold_classes.py --out $(SELFTEST_DIR)/hold_classes_bad.txt \
+	  $(DESIGN_CASE_LEFS) $(DESIGN_CASE_GOOD))
 	$(call expect,design_good,pass,^PASS accel_lane utilization;^PASS plain channels;^PASS partition-to-partition;^PASS flat SLVT,\
 	  openroad -python -no_init -exit scripts/design_figures.py --out $(SELFTEST_DIR)/design_good.txt \
 	  $(DESIGN_CASE_LEFS) $(DESIGN_CASE_GOOD))
