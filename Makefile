@@ -43,9 +43,10 @@ ROUTE_MARGINS_accel_sum := HOLD_MARGIN=25 SLEW_MARGIN=15
 ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
 
 # ECO on the routed database (flow/eco.tcl), with its margins over the extracted
-# parasitics: hold and setup in ps, slew in percent of the limit. A level without
-# them goes from routing to the finish stage; the lane met sign-off so. Both levels
-# route again in full from their guides, since keeping the untouched wires left the
+# parasitics: hold and setup in ps, slew in percent of the limit. The lane has one as
+# the summing partition does: in r15's first build its route stage left three twiddle
+# SRAM data inputs 4.2 ps short of hold at FF on the extracted wires (+2.6 ps in r13). Every
+# level routes again in full from its guides, since keeping the untouched wires left the
 # router without an access point on one pin (DRT-1231) at both levels in r07's trials.
 # The ECO runs on eight threads at every level. At the top the hold margin is 10 ps, and
 # 20 ps at the sample banks' clock pins (ECO_HOLD_PINS: 18 ps of hold uncertainty there in
@@ -56,10 +57,11 @@ ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
 # endpoints under that margin, which takes the top's hold buffers to about 10% of its
 # cell area, the bound.
 THREADS_ECO := 8
+ECO_accel_lane := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
 ECO_accel_sum := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
 ECO_accel_top := ECO_HOLD_MARGIN=10 ECO_HOLD_PINS='u_bank*/u_ram/?clk 18' ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=30 \
   ECO_REROUTE=all
-ROUTED_accel_lane := route
+ROUTED_accel_lane := eco
 ROUTED_accel_sum := eco
 ROUTED_accel_top := hold_swap
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -124,7 +126,7 @@ $(call stage,$(1),place,gplace,flow/place.tcl flow/layout_image.py $(FLOW_TCL) $
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef)
 
-$(call stage,$(1),cts,place,flow/cts.tcl flow/cts_mirror.tcl flow/scan_order.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
+$(call stage,$(1),cts,place,flow/cts.tcl flow/cts_mirror.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)),\
   CORNERS="ss ff" $(OPENROAD) flow/cts.tcl && CORNERS="ss ff" $(OPENROAD) flow/cts_mirror.tcl)
 
 $(call stage,$(1),route,cts,flow/route.tcl $(FLOW_TCL) $(SDC_$(1)),THREADS=$(THREADS_$(1)) $(ROUTE_MARGINS_$(1)),\

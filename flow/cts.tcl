@@ -172,16 +172,6 @@ foreach pin $sram_pins {
 global_connect
 detailed_placement
 
-# Scan chains in leaf order
-source flow/scan_order.tcl
-set chains {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-    lappend chains $index
-  }
-}
-scan_order_by_leaf $block [lsort -integer $chains] $build_dir/4_scan_chains.txt
-
 write_db $build_dir/4_1_tree.odb
 
 # Timing with the tree
