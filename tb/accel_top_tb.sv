@@ -18,6 +18,9 @@ module accel_top_tb;
   // 16 hclk cycles and the synchronizer's margin, in clk cycles
   localparam int STATUS_AGE_CYCLES = 36;
 
+  // entries of the top's candidate FIFO, and u_sum's credits
+  localparam int CAND_FIFO_WORDS = 4;
+
   // Outputs answer a reset pin by the third rising edge after it falls, so
   // they are judged in reset from this many falling edges on.
   localparam int RESET_ENTRY_CYCLES = 3;
@@ -356,6 +359,16 @@ module accel_top_tb;
   // cand_ready values seen in the first cycle after a core reset
   bit [1:0] first_cycle_ready = 2'b00;
 
+  // Words known to wait in the top after a back-up. u_sum stops only once it
+  // has spent its four credits, and a credit comes back only when an entry of
+  // the top's four-entry FIFO is freed, so a stalled top holds at least four
+  // words. cand_valid is registered, so each of them must be taken at the
+  // next cycle with cand_ready high, whatever cand_ready did before.
+  int backlog_left = 0;
+  int backlog_taken = 0;
+  int backlog_first = 0;
+  longint backlog_cycles [$];
+
   function automatic logic [63:0] ts_word(int index);
     if (index / SEGMENT_WORDS == ts_zero_segment) begin
       return '0;
@@ -371,6 +384,7 @@ module accel_top_tb;
       rst_n = 1'b1;
     end
     if (!rst_n) begin
+      backlog_left = 0;
       core_low_cycles++;
       core_high_cycles = 0;
       if (core_low_cycles > RESET_ENTRY_CYCLES) begin
@@ -419,6 +433,11 @@ module accel_top_tb;
     logic [63:0] expected;
     cand_seen.push_back(word);
     cand_seen_cycle.push_back(cycle);
+    if (backlog_left > 0) begin
+      backlog_left--;
+      backlog_taken++;
+      backlog_cycles.push_back(cycle);
+    end
     if (word[63]) begin
       cand_last_marks++;
     end
@@ -491,6 +510,13 @@ module accel_top_tb;
       first_cycle_ready[ready] = 1'b1;
     end
     cand_ready = ready;
+
+    // held words leave at every cycle with cand_ready high
+    if (backlog_left > 0 && ready) begin
+      check(cand_valid === 1'b1,
+            $sformatf("a word held in the top since the back-up is on offer with cand_ready high, %0d of them left",
+                      backlog_left));
+    end
 
     // a word on offer stays until it is taken
     if (cand_waiting && rst_n && core_high_cycles > 3) begin
@@ -1473,6 +1499,32 @@ module accel_top_tb;
   // ---------------------------------------------------------------------
   // candidate back-pressure and time-series gaps
 
+  // called with cand_ready still low and the engine stalled
+  function automatic void arm_backlog();
+    backlog_left = CAND_FIFO_WORDS;
+    backlog_taken = 0;
+    backlog_first = cand_seen.size();
+    backlog_cycles.delete();
+  endfunction
+
+  function automatic void check_backlog(string what, bit ready_held);
+    int run;
+    check(backlog_taken == CAND_FIFO_WORDS,
+          $sformatf("%s: the %0d words held in the top were taken, seen %0d", what, CAND_FIFO_WORDS, backlog_taken));
+    if (!ready_held || backlog_cycles.size() != CAND_FIFO_WORDS) begin
+      return;
+    end
+    check(backlog_cycles[CAND_FIFO_WORDS - 1] - backlog_cycles[0] == CAND_FIFO_WORDS - 1,
+          $sformatf("%s: with cand_ready held high the %0d words held in the top leave in consecutive cycles, seen cycles %0d to %0d",
+                    what, CAND_FIFO_WORDS, backlog_cycles[0], backlog_cycles[CAND_FIFO_WORDS - 1]));
+    run = 1;
+    while (backlog_first + run < cand_seen.size() &&
+           cand_seen_cycle[backlog_first + run] == cand_seen_cycle[backlog_first] + run) begin
+      run++;
+    end
+    $display("%s: %0d words leave back to back after the release", what, run);
+  endfunction
+
   task automatic wait_last_marks(int count, longint limit_cycles);
     longint start;
     start = cycle;
@@ -1485,7 +1537,8 @@ module accel_top_tb;
   endtask
 
   // Four copies of the thresholds-0 segment give four full lists. The
-  // third is held back for about three passes, so the engine must stall.
+  // third is held back for about three passes, so the engine must stall,
+  // and the words held in the top leave at the first cycles of random ready.
   task automatic test_cand_backpressure();
     bring_up("thresh_zero");
     expect_segments(0, 4, 1'b1);
@@ -1497,9 +1550,11 @@ module accel_top_tb;
     wait_last_marks(2, 40000);
     ready_mode = READY_HOLD;
     wait_clk(15000);
+    arm_backlog();
     ready_mode = READY_RANDOM;
     ready_percent = 75;
     finish_segments(4, 4, 0, "cand_backpressure");
+    check_backlog("cand_backpressure, random release", 1'b0);
     check(cand_seen.size() == 4 * case_cand_count,
           $sformatf("cand_backpressure: %0d words, seen %0d", 4 * case_cand_count, cand_seen.size()));
     check(cand_last_marks == 4, $sformatf("cand_backpressure: 4 last markers, seen %0d", cand_last_marks));
@@ -1519,8 +1574,10 @@ module accel_top_tb;
       ts_limit = (base + 3) * SEGMENT_WORDS;
       wait_stored(base + 2);
       wait_clk(20000);
+      arm_backlog();
       ready_mode = READY_ALWAYS;
       finish_segments(base + 3, base + 3, 0, $sformatf("cand_backpressure, zero segment %0d", base + 1));
+      check_backlog($sformatf("cand_backpressure, zero segment %0d", base + 1), 1'b1);
     end
     check(cand_last_marks == 10, $sformatf("cand_backpressure: 10 last markers, seen %0d", cand_last_marks));
 
@@ -1540,9 +1597,11 @@ module accel_top_tb;
     ready_mode = READY_HOLD;
     wait_stored(11);
     wait_clk(25000);
+    arm_backlog();
     ready_mode = READY_ALWAYS;
     finish_segments(10 + case_segments, 10 + case_total_passes(), case_clamps,
                     "cand_backpressure, workload with its first list held");
+    check_backlog("cand_backpressure, workload with its first list held", 1'b1);
   endtask
 
   // The pause in the middle of segment 1 outlasts the two passes of
@@ -1691,7 +1750,8 @@ module accel_top_tb;
 
   // With cand_ready held low from the start the first word waits, u_sum, the
   // spectrum buffers and the lanes fill, the halves are not released and
-  // ts_ready falls for good. After the release every list follows in order.
+  // ts_ready falls for good. After the release the words held in the top
+  // leave back to back and every list follows in order.
   // Then, twice, a core reset hits the backed-up engine with a word on offer,
   // and cand_ready is high and then low in the first cycle after it.
   task automatic test_cand_stall();
@@ -1718,9 +1778,11 @@ module accel_top_tb;
     wait_clk(2000);
     check(ts_index == stored, "cand_stall: no time-series word is taken while the output is backed up");
 
+    arm_backlog();
     ready_mode = READY_ALWAYS;
     drain_reading_status(0, 100000, "cand_stall, release");
     finish_segments(STALL_SEGMENTS, STALL_SEGMENTS, 0, "cand_stall, release");
+    check_backlog("cand_stall, release", 1'b1);
     check_list_counts(0, 0, "cand_stall, release");
 
     first_cycle_ready = 2'b00;
