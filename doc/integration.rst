@@ -15,7 +15,11 @@ its supply and a place for its bumps.
 
 Every figure here comes from run r14 at commit f53d986, which built every
 level again from an empty build folder and gave the same sign-off figures,
-final DEF files and own-check reports as run r13 at commit c409d0b. Every level
+final DEF files and own-check reports as run r13 at commit c409d0b. Since
+then the candidate output has a two-entry queue in place of its output
+register, and the flow reads the constraints again on parasitics at every
+level and has an ECO stage at the lane; the tables will be made again from
+the release run of that design. Every level
 gives SIGNOFF PASS in that run, and the flat timing across both levels meets
 setup and hold at SS and FF in both modes. The tables below are generated from
 that build by ``scripts/integration_tables.py`` (``make integration-tables``)
@@ -313,24 +317,19 @@ Known weaknesses
 ----------------
 
 - The port budgets count from a register near the mean clock arrival, and
-  each tool picks that register again from the design it has loaded. In
-  earlier runs the top's hold stage, its sign-off and the flat run picked
-  registers 11 ps apart at FF, and the short paths from ``cand_ready`` move
-  with the pick. The ``cand_data`` registers' clock taps aim 12 ps early to
-  cover it. A chip-level run with a pick of its own may see the hold slack
-  from ``cand_ready`` move by as much.
-- The partitions' route stage, and the summing partition's ECO, judged the
-  port budgets against a register picked before parasitics existed. Both
-  partitions meet sign-off on extracted parasitics regardless.
-- The top's tree stage finds the ``cand_ready`` cone and the ``cand_data``
-  input cells by their names and keeps their nets from every later repair. An
-  ECO on the candidate output needs that step looked at again.
+  each tool picks that register again from the design it has loaded. Every
+  stage that repairs on parasitics reads the constraints again to pick it on
+  those parasitics, as sign-off does, but a chip-level run with a pick of its
+  own may see the hold slack of the short input paths move by a few ps.
 - The hub's first clock buffers sit east of the hub's distribution point, so
   the bank taps' routes leave eastwards and come back past it.
 - The top's static IR drop peaks at a bank's own supply pins, close to the
   top's share (section Supply grid and IR drop).
-- Every level passes its mutant bar, but 17 mutants survive that no bench
-  test catches yet.
+- Every level passes its mutant bar. Eight mutants survive, each with a
+  written reason why no test at the ports can see it: two of the lane's and
+  six of the top's (a chip enable or read enable stuck on, a reset value that
+  is loaded before its first use, a tag bit that is overwritten before it is
+  used, a status snapshot taken a few cycles fresher).
 - The SRAM models have a typical view only (above).
 
 
