@@ -120,23 +120,75 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
     if {[llength $pins] == 0 || ![string is double -strict $uncertainty]} {
       error "ECO_HOLD_PINS: no pin matches $pattern, or $uncertainty is not a figure"
     }
-    set_clock_uncertainty -hold $uncertainty $pins
-    lappend hold_pins $pins
+    lappend hold_pins [list $pins $uncertainty]
     puts "hold uncertainty $uncertainty ps at [llength $pins] clock pins ($pattern)"
   }
 }
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
-  puts "hold repair stopped: $message"
+# A net whose pins the repairs changed keeps the extracted parasitics of its old pins,
+# so a net split behind a buffer looks slower than it is: in r15 the slew repair moved
+# seven loads of a u_gather register behind a buffer, and the hold repair saw the
+# register's scan hop at +10.3 ps where the routed net gave -9.1 ps at FF. Such a net is
+# made again under its own name before each hold repair, so that it has no parasitics,
+# as the repairs' own new nets have none.
+proc renew_changed_nets {} {
+  global block nets_before
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $nets_before $name]} {
+      continue
+    }
+    if {[dict get $nets_before $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+  }
+  puts "[llength $changed] nets with changed pins made again without parasitics"
 }
-foreach pins $hold_pins {
-  unset_clock_uncertainty -hold $pins
+
+proc repair_hold {} {
+  global hold_pins hold_margin
+  renew_changed_nets
+  foreach setting $hold_pins {
+    lassign $setting pins uncertainty
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+    puts "hold repair stopped: $message"
+  }
+  foreach setting $hold_pins {
+    unset_clock_uncertainty -hold [lindex $setting 0]
+  }
 }
+repair_hold
 
 # Slew once more (eco_slew_after_hold in the top's settings): a hold buffer adds its
 # input to a net that the first repair judged without it. On r07's top the two pins that
-# missed the slew limit at sign-off were drivers of long nets to the lanes.
+# missed the slew limit at sign-off were drivers of long nets to the lanes. That repair
+# can split a register's output net behind a buffer, which speeds up the loads left on
+# the register, so hold is repaired again after it: in r15 it took a scan hop in u_gather
+# from +18.9 to -9.1 ps at FF.
 if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
   repair_design -slew_margin $slew_margin
+  repair_hold
 }
 report_state $report_file "after the repairs (nets that the repairs changed have no parasitics)"
 
