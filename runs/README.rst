@@ -444,6 +444,36 @@ stopped before global routing.
      -
      -
      -
+   * - r15
+     - ``accel_lane``
+     - ECO stage added, constraints read again on parasitics, sign-off (PASS)
+     - +67.3
+     - 0
+     - +2.3
+     - none reported
+     - 0
+     - 54.1%
+     - 31,690
+   * - r15
+     - ``accel_sum``
+     - constraints read again on parasitics, ECO without stale parasitics, sign-off (PASS)
+     - +10.8
+     - 0
+     - +9.7
+     - none reported
+     - 0
+     - 53.7%
+     - 40,496
+   * - r15
+     - ``accel_top``
+     - candidate output queue on r13's partitions, sign-off (FAIL: ``record`` only, 2.7% more synthesized cells)
+     - +19.9
+     - 0
+     - +7.8
+     - none reported
+     - 0
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -463,6 +493,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r12, the top again from synthesis for the fabric slave's reset, and a two-session tree stage for the lane on trial: `r12_top_reset.rst`_
 - r13, every level built again from an empty build folder, with the partitions' tree stage in two sessions: `r13_release.rst`_
 - r14, ``make signoff`` in full from a clean checkout: `r14_release.rst`_
+- r15, the candidate output queue, the constraints read again on parasitics, the lane's ECO, and scan chains by clock leaf tried and taken out: `r15_closure.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -478,3 +509,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r12_top_reset.rst: r12_top_reset.rst
 .. _r13_release.rst: r13_release.rst
 .. _r14_release.rst: r14_release.rst
+.. _r15_closure.rst: r15_closure.rst

@@ -19,18 +19,32 @@ the dedispersion engine.
 
 ## Targets and results
 
-Every level is signed off: `accel_lane`, `accel_sum` and `accel_top` each
-give SIGNOFF PASS, in both modes, with setup and hold met at every corner, and
-every one of the project's own checks passes. The flat timing across the
-hierarchy meets setup and hold in both modes at SS and FF, and every clock
-target is met in all four lane instances. In run r13 every level was built
-again from an empty build folder, to GDS, and signed off
-(runs/r13_release.rst). Every figure below comes from commit c409d0b (run
-r13); `runs/signoff.csv` holds the figures that this run recorded. In run
-r14, `make -j3 signoff` in a fresh clone of commit f53d986 with an empty
-build folder built every level again and gave SIGNOFF PASS at every level
-with r13's figures, the same final DEF files and the same own-check reports
-(runs/r14_release.rst). `signoff/pending` is empty.
+At commit f53d986 every level is signed off: `accel_lane`, `accel_sum` and
+`accel_top` each give SIGNOFF PASS, in both modes, with setup and hold met at
+every corner, and every one of the project's own checks passes. The flat
+timing across the hierarchy meets setup and hold in both modes at SS and FF,
+and every clock target is met in all four lane instances. In run r13 every
+level was built again from an empty build folder, to GDS, and signed off
+(runs/r13_release.rst); in run r14, `make -j3 signoff` in a fresh clone of
+f53d986 with an empty build folder gave the same figures, final DEF files
+and own-check reports (runs/r14_release.rst). Every layout and timing figure
+in the tables below comes from commit c409d0b (run r13), and
+`runs/signoff.csv` holds the figures that this run recorded; the bench and
+mutant rows come from the benches of this commit (r15).
+
+The current commit is not yet signed off as a whole. Since r14 the candidate
+output has a two-entry queue in place of its output register, the top's tree
+stage has lost the step that protected the old register's `cand_ready` cone,
+every level reads its constraints again on parasitics at the route and ECO
+stages, the lane has an ECO stage, and the ECO repairs hold without stale
+parasitics. Run r15 built the changed levels in a working build
+(runs/r15_closure.rst): both partitions give SIGNOFF PASS (setup and hold
++67.3 and +2.3 ps in the lane, +10.8 and +9.7 ps in the summing partition),
+and the top, built on r13's partitions, passes every check but `record`,
+whose comparison with r13's recorded figures finds the queue's 447 more
+synthesized cells (setup +19.9 ps, hold +7.8 ps). The full `make signoff` of
+this commit from an empty build folder is the next run. `signoff/pending` is
+empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,11 +54,11 @@ with r13's figures, the same final DEF files and the same own-check reports
 | Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r13 |
 | Clock pin slew at TT | at most 60 ps | met at every level | r13 |
 | Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r13 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8% | r13, own checks |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.8%: cells, taps and macros over the core of the final layout, fill and decap left out, against the target with 2 points either way; each outline was set at its target from the first full pass, and the later repairs, hold buffers most of all, take the summing partition above it | r13, own checks |
 | Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.73% | r13 |
 | DRC and LVS | clean | clean at every level | r13 |
-| Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 2, summing 3; gate-level 24 of 24 at the top | signoff `bench`, `gatesim` |
-| Mutants caught, all / control | 85% / 70% | lane 93% / 90%, summing 90% / 85%, top 90% / 80% | signoff `mutants` |
+| Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 4, summing 6; gate-level 24 of 24 at the top (r13) | signoff `bench`, `gatesim` |
+| Mutants caught, all / control | 85% / 70% | lane 100% / 90%, summing 100% / 100%, top 90% / 85% | signoff `mutants`, r15 benches |
 | RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
@@ -66,53 +80,50 @@ The flat design, measured on the routed top with the routed partitions
 | Control outputs known after reset, four-state | all | all, at the partitions and in the assembled netlist, from four cycles before release |
 
 Every clock target is met in all four lane instances.
-runs/r14_release.rst gives the next steps.
+runs/r15_closure.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
 
 ## Known weaknesses
 
-- The partitions' route stage, and the summing partition's ECO, count the port
-  budgets from the register that the SDC picks as it is read, before any
-  parasitics exist (`at_mean_arrival`); sign-off picks on extracted parasitics.
-  The top reads its SDC again once parasitics exist; the partitions do not, and
-  they meet sign-off without it, but their repairs judged the ports against
-  another reference register than sign-off's.
-- The top's tree stage finds the `cand_ready` cone and the `cand_data` input
-  cells by their names in `u_cand`, copies the cone's shared cells and keeps
-  the 128 input nets of the `cand_data` registers, and the nets of
-  `cand_ready`'s load-enable cone (139 in r10 to r13), from every later repair
-  (`dont_touch`). The stage stops with an error when it finds nothing to copy
-  or fewer nets than it expects, but a change to the candidate output's RTL
-  needs the step looked at again.
 - The port budgets count from a register near the mean clock arrival, which
-  each tool picks again from the design that it has loaded: the top's hold
-  stage, the top's sign-off and the flat run picked three different
-  registers in r10, 11 ps apart at FF between the last two. The `cand_ready`
-  paths through the kept cone are a few gates long, so their hold moves with
-  that pick. Since r11 the `cand_data` taps aim 12 ps before the common
-  target to cover the flat run's earlier pick; the port's setup into them at
-  SS went from +22.8 ps (r10) to +19.9 ps (r11). The picks themselves still
-  differ: in r12 the port's hold into `cand_data[59]` at FF was +6.1 ps in the
-  top's sign-off and +2.0 ps in the flat run, the worst flat hold path; in r13
-  the top's sign-off counts from `u_cdc/step_applied[38]` and the hold stage
-  from `u_cdc/status_hold[18]`, and the port's worst hold into `cand_data` in
-  the sign-off is +23.4 ps (`cand_data[45]`).
+  each tool picks again from the design that it has loaded. Every stage that
+  repairs on parasitics now reads the constraints again to pick on them, as
+  sign-off does, but the picks still differ from tool to tool (r15's lane
+  route stage picked `u_index/coef_hold[7]`, its ECO `coef_hold[17]`), so the
+  hold slack of the short input paths moves by a few ps between them.
 - The top's hold stage after the ECO swaps cells to slower threshold voltages
   on the paths under its 5 ps target, judged against its own pick of the
-  reference register (above); in r11 and in r12 it swapped one cell, in r13
-  none.
+  reference register; in r13 and in r15's top it swapped none.
+- The summing partition's hold buffers are 9.1% of its cell area against 10%,
+  most of them on scan hops between flops on different clock leaves. Chains
+  ordered by clock leaf after the tree cut the hops' buffers, but then the
+  `signoff` `rtl` check no longer paired registers that synthesis names after
+  an alias (the lane's `issue_stage[1]`, the summing partition's
+  `u_norm_thresh.product`), although the netlists differed only in scan
+  wiring (runs/r15_closure.rst). The chains therefore keep the scan stage's
+  order.
 - The top's tree stage puts the hub's first buffers in slots east of the
   hub's point (the banks' keep-out takes the slots west of it), so the bank
   taps' routes leave eastwards and come back past the point. The top's
   static IR drop now peaks at the banks' own supply pins (1.80% in r11 to r13, as in
   r09), 0.2 points under the limit.
-- Every level passes its mutant bar, but 17 mutants survive: 4 of the lane's,
-  6 of the summing partition's and 7 of the top's (runs/r14_release.rst,
-  section Surviving mutants). No bench test catches them yet, and none has
-  been proven invisible at the ports; a few look as if they change only power
-  or a reset value that is loaded before use, which is a reading of the code.
+- Eight mutants survive the benches, each with a written reason why no test
+  at the ports can see it, which is a reading of the code and not a proof:
+  the lane's 99 (a bank's chip enable stuck on, which only costs power) and
+  107 (the issue valids not cleared by the lane reset, whose stale writes land
+  in a pair that is rewritten whole before it is read), and the top's 14 (the
+  crossbar's read enable stuck on), 22 (a threshold copy's reset value, loaded
+  before its first use), 29 (a tag bit of lane 0 that lane 3's tag overwrites),
+  95 (a pair-tag load condition whose tag cannot change during a load), 97 (a
+  post-processing start that ignores a busy flag which is always clear by
+  then) and 102 (a status snapshot taken a few cycles fresher).
+- The candidate bench requires four waiting words to leave back to back after
+  a back-up, the depth that the interface specification gives; the queue
+  sends six. The bench's checks that `cand_valid` and `cand_data` are known
+  act only in a four-state simulator, and the bench runs in Verilator; the
+  four-state reset simulation checks `cand_valid` after reset.
 - The SRAM models have a typical view only (above).
 
 ## RTL freeze
@@ -122,15 +133,19 @@ specification (section Floorplan): `accel_lane` 89.856 x 174.96 um,
 `accel_sum` 146.88 x 144.72 um, and the top's bounding box of 400.896 x
 423.36 um with a notch of 200.448 x 211.68 um (127,292.5 um2 of die). A later
 RTL change needs a reason from a report, a review or a failing test. Since the
-freeze, three changes were made: two for the `signoff` `rtl` check, which
-change no port and no cycle of behaviour, and one for the four-state reset
-simulation, which changes no port and no cycle from a known state:
+freeze, four changes were made: two for the `signoff` `rtl` check, which
+change no port and no cycle of behaviour, one for the four-state reset
+simulation, which changes no port and no cycle from a known state, and one
+for the top's timing, which keeps every word, its order and the ports'
+protocol, and lets a list leave `u_sum` up to a cycle sooner under
+back-pressure:
 
 | Commit | Level | Change | Reason |
 |---|---|---|---|
 | d631729 | `accel_sum` | the list queue no longer registers the slot number, a constant per slot, and restores it at its head | `rtl` found `u_list.candidate[14]` and `[15]` differing from random start states, since synthesis removed those registers (r04c) |
 | 56eeaa4 | `accel_top` | the slave's state keeps its encoding, the gather buffers are packed arrays, and the crossbar keeps one half-address register and no duplicate valid stage | `rtl` paired 682 of 3,177 registers wrongly once scan was stitched (r05) |
 | 8f7c5c2 | `accel_top` | the fabric slave holds a transfer captured in reset while one of the last two address phases was accepted, a history loaded at every edge, instead of counting an age that was filled only in reset | `make reset-sim` found `hreadyout` unknown one cycle before the fabric reset's release in the assembled netlist, r06 to r11; from an unknown power-up state it was known only after the fifth `hclk` edge, against the third edge that Santiam-ACS interface, section Resets at the ports, gives (r12) |
+| cb484ef | `accel_top` | the candidate output keeps its four-entry credit buffer and takes words from it into a two-entry queue whose selected entry drives `cand_data`, in place of an output register whose 64 load enables `cand_ready` drove | in every routed top from r06 to r13 the worst setup path ran from `cand_ready` to those load enables and the same cone held the shortest hold paths at FF, which the tree stage could only keep by a step that found the cone by name (r15; design review, rows 21 to 26) |
 
 ## Tools
 
@@ -148,12 +163,12 @@ needs Rumur (Debian package `rumur`).
 | `make place` | both partitions through placement |
 | `make place-accel_top` | the partition views and the top through placement |
 | `make check-floorplan` | floorplan and scan targets of every placed level |
-| `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics (summing partition and top), the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
-| `make handoff` | the hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics, the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
+| `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, each partition's port budgets, the flat clock arrivals per placed instance and the flat paths by group at SS and FF in both modes, and a manifest with sizes, checksums and commit (doc/integration.rst) |
 | `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 4 hours 53 minutes in r14 with `SIGNOFF_JOBS=7`. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
-| `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area, SLVT share, utilization, channel widths and partition-to-partition nets |
-| `make scan-sim-selftest`, `make own-checks-selftest` | the same scripts on deliberately broken inputs, where each must fail |
+| `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area and its split by path class, SLVT share, utilization, channel widths and partition-to-partition nets |
+| `make scan-sim-selftest`, `make own-checks-selftest`, `make handoff-selftest` | the same scripts on deliberately broken inputs, where each must fail |
 | `make model` | the Murphi models of the gather path and of segment ownership |
 
 `build/` holds every result. A stage is rebuilt when the content of its inputs
@@ -170,8 +185,8 @@ changes.
 | `murphi/` | the Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, finish and GDS scripts |
-| `mk/` | make rules of the scan simulations and the own checks |
+| `mk/` | make rules of the scan simulations, the own checks and the hand-off reports |
 | `scripts/` | the project's own checks |
 | `signoff/` | `signoff` configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, models |
+| `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | the run table and records |
