@@ -48,7 +48,9 @@ whose partition folders were r13's (``r15-top`` below):
     hold at FF                           +3.2 ps    +4.4 ps
     hold buffers                         1,065      1,266
     clk sinks (registers, bank pins)     2,533      2,604
-  global route, worst setup at SS        cand_ready to cand_data    +6.7 ps, u_engine/clamps[31]
+  global route, worst setup at SS        -1.3 ps    +6.7 ps
+                                         (cand_ready to u_cand/count[2])
+                                                    (u_engine/clamps[31])
 
 With the cone gone, the worst setup path of the routed top is no longer a
 ``cand_ready`` path.
@@ -122,8 +124,9 @@ With the chains in leaf order the lane's sign-off failed its ``rtl`` check::
     note: 17 registers of the final netlist have no partner: u_fft._3566_, u_fft.capture_info[0], ...
 
 Synthesis names the flops of ``issue_stage[1]`` after its alias
-``capture_info``, and the check pairs them with the RTL by their behaviour;
-from that pairing on, everything they feed is unmatched. The netlists before
+``capture_info``, so the check has to pair them with the RTL's registers
+without their names; with the chains in leaf order it paired them wrongly,
+and everything they feed was then unmatched. The netlists before
 and after the reordering differ only in scan wiring: of the lane tree stage's
 71,613 input pins, 2,828 changed their driver, 2,824 of them scan inputs and
 four the inputs of ``scan_out`` buffers. The ``rtl`` check alone, on the tree
