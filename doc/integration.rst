@@ -91,8 +91,8 @@ The time series enters on the notch's two inner edges, next to the inner
 corner, so that it reaches the banks in the hub with the shortest wires. The
 candidate and AHB-Lite pins are on the west edge, with ``cand_ready`` and
 ``cand_valid`` in the middle of the candidate pins, between ``cand_data[31]``
-and ``cand_data[32]``, because ``cand_ready`` drives the load enable of all
-65 output registers. ``hclk`` and ``hresetn`` sit among the AHB-Lite pins,
+and ``cand_data[32]``, so that the candidate queue's read pointer reaches
+every data pin over half the row. ``hclk`` and ``hresetn`` sit among the AHB-Lite pins,
 and ``clk`` and ``rst_n`` enter mid-south in the channel between ``u_sum`` and
 ``u_lane2``. Pins on an upright edge are on M4 and those on a level edge on
 M5, and each touches the edge of the die. Positions are pin centres.
@@ -243,9 +243,10 @@ every input like a ``BUFx4_ASAP7_75t_L`` and loads every output with 10 fF.
    :end-before: .. end top-budgets
 
 Every top input is registered next to its pin and every output comes from a
-register, with three exceptions. ``cand_ready`` drives the load enable of the
-candidate output registers directly, since a registered ready would send a
-word twice or drop one. The next ``hreadyout`` and ``hresp`` are computed from
+register, with three exceptions. ``cand_ready`` goes unregistered to the
+candidate queue's read pointer, its two full flags and ``cand_valid``, and
+``cand_data`` is the queue entry that the pointer selects, since a registered
+ready would send a word twice or drop one. The next ``hreadyout`` and ``hresp`` are computed from
 the raw AHB-Lite pins, so that the slave answers in the first data-phase
 cycle. ``scan_en`` goes through an unregistered buffer tree to every scan flop
 and clock gate, is held at 0 in the functional mode and timed in the shift
