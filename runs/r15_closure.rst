@@ -245,11 +245,29 @@ Next
 - Flops that keep their RTL names through synthesis, so that the ``rtl``
   check pairs them by name and the scan chains can be ordered by clock leaf.
 
+The top on the r15 partitions
+-----------------------------
+
+With the r15 partitions' views, the top was built again from synthesis in the
+working build, as far as the time allowed:
+
+::
+
+  tree stage, SS, placement parasitics: setup +6.2 ps, hold +4.3 ps at FF;
+    lane clock pins +0.0 to +3.9 ps from 246 ps, summing +3.6 ps from 309 ps;
+    top sinks 464.0 to 517.4 ps (53.4 ps), 79.6 ps with the partitions' own insertion;
+    111 taps, 1,685 clock buffers, 1,201 hold buffers (3.1%)
+  route stage: port budgets first counted from u_engine/clamps[0] (clk) and
+    u_regs/hrdata[24] (hclk), then from u_engine/clamps[12] and u_regs/held_passes[4];
+    global route, worst setup +0.6 ps at SS (u_gather/g_lane[3].u_buffer/read_ptr[0]
+    to count[2]), worst hold +7.2 ps at FF
+
 What was not run
 ----------------
 
-- The top was not built on the r15 partitions, and no flat timing, clock
-  report, scan or reset simulation was run on r15's results; those come with
-  the release run from an empty build folder. The top's figures above rest on
-  r13's partitions.
+- The top on the r15 partitions reached only its route stage; its ECO, hold
+  stage, finish and sign-off, the flat timing, the clock report and the scan
+  and reset simulations on r15's results come with the release run from an
+  empty build folder. The top's sign-off figures above rest on r13's
+  partitions.
 - ``make signoff`` as a whole did not run.
