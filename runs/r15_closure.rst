@@ -262,6 +262,9 @@ working build, as far as the time allowed:
     global route, worst setup +0.6 ps at SS (u_gather/g_lane[3].u_buffer/read_ptr[0]
     to count[2]), worst hold +7.2 ps at FF
 
+CI: ``.ci/run`` in a fresh clone of 291ae90 (the last commit of this run's
+flow and benches) with an empty ``HOME`` passed in 16 minutes 25 seconds.
+
 What was not run
 ----------------
 
