@@ -260,7 +260,7 @@ working build, as far as the time allowed:
   route stage: port budgets first counted from u_engine/clamps[0] (clk) and
     u_regs/hrdata[24] (hclk), then from u_engine/clamps[12] and u_regs/held_passes[4];
     global route, worst setup +0.6 ps at SS (u_gather/g_lane[3].u_buffer/read_ptr[0]
-    to count[2]), worst hold +7.2 ps at FF
+    to count[2]), worst hold +7.2 ps at FF; detailed routing in 27 minutes to 0 markers
 
 CI: ``.ci/run`` in a fresh clone of 291ae90 (the last commit of this run's
 flow and benches) with an empty ``HOME`` passed in 16 minutes 25 seconds.
