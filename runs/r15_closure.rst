@@ -261,6 +261,14 @@ working build, as far as the time allowed:
     u_regs/hrdata[24] (hclk), then from u_engine/clamps[12] and u_regs/held_passes[4];
     global route, worst setup +0.6 ps at SS (u_gather/g_lane[3].u_buffer/read_ptr[0]
     to count[2]), worst hold +7.2 ps at FF; detailed routing in 27 minutes to 0 markers
+  ECO: on its extraction, worst setup +18.5 ps at SS, worst hold -11.4 ps at FF
+    (u_engine/state[1] SI); 51 nets made again before the first hold repair and
+    353 before the second; 458 cells added or changed, 23,191 nets routed again,
+    to 0 markers
+  hold stage: no endpoint under 5 ps, no cell swapped; worst hold +8.1 ps
+    (u_engine/step_q[43] SI), worst setup +21.5 ps, on its own reading
+
+Its sign-off did not run in this session.
 
 CI: ``.ci/run`` in a fresh clone of 291ae90 (the last commit of this run's
 flow and benches) with an empty ``HOME`` passed in 16 minutes 25 seconds.
@@ -268,8 +276,8 @@ flow and benches) with an empty ``HOME`` passed in 16 minutes 25 seconds.
 What was not run
 ----------------
 
-- The top on the r15 partitions reached only its route stage; its ECO, hold
-  stage, finish and sign-off, the flat timing, the clock report and the scan
+- The top on the r15 partitions reached its hold stage and finish; its
+  sign-off, the flat timing, the clock report and the scan
   and reset simulations on r15's results come with the release run from an
   empty build folder. The top's sign-off figures above rest on r13's
   partitions.

@@ -42,7 +42,9 @@ parasitics. Run r15 built the changed levels in a working build
 +67.3 and +2.3 ps in the lane, +10.8 and +9.7 ps in the summing partition),
 and the top, built on r13's partitions, passes every check but `record`,
 whose comparison with r13's recorded figures finds the queue's 447 more
-synthesized cells (setup +19.9 ps, hold +7.8 ps). The full `make signoff` of
+synthesized cells (setup +19.9 ps, hold +7.8 ps). On the r15 partitions the
+top reached its hold stage with no endpoint under 5 ps (+21.5 and +8.1 ps on
+the stage's own reading) and was not signed off. The full `make signoff` of
 this commit from an empty build folder is the next run. `signoff/pending` is
 empty.
 
