@@ -270,14 +270,16 @@ working build, as far as the time allowed:
 
 Its sign-off did not run in this session.
 
+.. image:: images/r15_accel_top_on_r15_partitions.png
+
 CI: ``.ci/run`` in a fresh clone of 291ae90 (the last commit of this run's
 flow and benches) with an empty ``HOME`` passed in 16 minutes 25 seconds.
 
 What was not run
 ----------------
 
-- The top on the r15 partitions reached its hold stage and finish; its
-  sign-off, the flat timing, the clock report and the scan
+- The top on the r15 partitions reached its hold stage and finish, to GDS;
+  its sign-off, the flat timing, the clock report and the scan
   and reset simulations on r15's results come with the release run from an
   empty build folder. The top's sign-off figures above rest on r13's
   partitions.
