@@ -13,17 +13,14 @@ all. The core runs on ``clk`` at 1.0 GHz and the register slave on ``hclk`` at
 500 MHz. The block needs nothing from the chip but its pins, its two clocks,
 its supply and a place for its bumps.
 
-Every figure here comes from run r14 at commit f53d986, which built every
-level again from an empty build folder and gave the same sign-off figures,
-final DEF files and own-check reports as run r13 at commit c409d0b. Since
-then the candidate output has a two-entry queue in place of its output
-register, and the flow reads the constraints again on parasitics at every
-level and has an ECO stage at the lane; the tables will be made again from
-the release run of that design. Every level
-gives SIGNOFF PASS in that run, and the flat timing across both levels meets
-setup and hold at SS and FF in both modes. The tables below are generated from
-that build by ``scripts/integration_tables.py`` (``make integration-tables``)
-and hold its own figures.
+Every figure here comes from run r16 at commit 04794fa, the release 1.0 run: a
+fresh clone with an empty build folder, ``make -j3 signoff`` with
+``--record``, which also builds the hand-off package. Every level gives
+SIGNOFF PASS in that run, the project's own checks and the scan and reset
+simulations pass, and the flat timing across both levels meets setup and hold
+at SS and FF in both modes. The tables below are generated from that build by
+``scripts/integration_tables.py`` (``make integration-tables``) and hold its
+own figures.
 
 
 Hand-off package
@@ -326,11 +323,19 @@ Known weaknesses
   the bank taps' routes leave eastwards and come back past it.
 - The top's static IR drop peaks at a bank's own supply pins, close to the
   top's share (section Supply grid and IR drop).
+- Each placed copy meets its clock-pin budget within the 20 ps tolerance,
+  but with little to spare: at SS ``u_lane3`` arrives 18.9 ps and ``u_sum`` 19.4 ps after its budget (section Clocks).
+- The summing partition's hold buffers are 9.06% of its cell area
+  against the bound of 10%, most of them on scan hops between flops on
+  different clock leaves. Ordering the chains by clock leaf after the tree
+  would remove most of them, but is not used, because the sign-off's ``rtl``
+  check then fails to pair the registers that synthesis names after an alias.
 - Every level passes its mutant bar. Eight mutants survive, each with a
   written reason why no test at the ports can see it: two of the lane's and
   six of the top's (a chip enable or read enable stuck on, a reset value that
   is loaded before its first use, a tag bit that is overwritten before it is
-  used, a status snapshot taken a few cycles fresher).
+  used, a status snapshot taken a few cycles fresher). The reasons are a
+  reading of the code, not a proof.
 - The SRAM models have a typical view only (above).
 
 
@@ -339,10 +344,11 @@ Rebuilding the views
 
 Each view is built by make from the checkout and the installed tools. Stages
 are rebuilt only when the content of their inputs changes. The times are
-those of r14 on the project's build machine, in which ``make -j3 signoff``
-took 4 hours 53 minutes in all, before the hand-off reports in the last row
-were added to ``make handoff``. The thread counts are fixed in the Makefile,
-because placement and routing results depend on them.
+those of r16 on the project's build machine (15 cores, 48 GB), in which
+``make -j3 signoff`` took 5 hours 20 minutes in all, with both partitions built side by
+side and each level's sign-off started as soon as its own layout was done.
+The thread counts are fixed in the Makefile, because placement and routing
+results depend on them.
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +356,15 @@ because placement and routing results depend on them.
 
    * - View
      - Command
-     - Time in r14
+     - Time in r16
      - Threads
-   * - lane, synthesis to GDS, SPEF and netlist
+   * - lane, synthesis to GDS, SPEF and netlist, with its ECO
      - ``make finish-accel_lane``
-     - 35 min
-     - 4
+     - 55 min (ECO 17 min)
+     - 4, ECO 8
    * - summing partition, synthesis to GDS, with its ECO
      - ``make finish-accel_sum``
-     - 1 h 45 min
+     - 2 h 3 min (ECO 38 min)
      - 4, ECO 8
    * - top, synthesis and floorplan to the tree stage
      - ``make cts-accel_top``
@@ -366,7 +372,7 @@ because placement and routing results depend on them.
      - 8
    * - top routing, ECO, hold stage and finish with GDS
      - ``make finish-accel_top``
-     - 57, 39, 1 and 2 min
+     - 55 min (global route 18 min), ECO 38 min, hold stage 1 min, finish 2 min
      - 8, ECO 8
    * - partition abstracts and timing models, the top's views
      - ``make views``, ``make handoff``
@@ -374,14 +380,13 @@ because placement and routing results depend on them.
      - 4 for the partitions, 8 for the top
    * - sign-off of each level
      - ``make signoff-LEVEL``
-     - lane 8 min, summing 14 min, top 61 min
-     - ``SIGNOFF_JOBS``, 7 in r14
+     - lane 10 min, summing 16 min, top 72 min
+     - ``SIGNOFF_JOBS``, 7 in r16
    * - scan and reset simulations, own checks
      - ``make scan-sim reset-sim own-checks``
-     - 12 min
+     - 13 min
      - one session at a time
    * - budgets, flat arrivals and flat paths of the package
      - ``make -j2 handoff-budgets handoff-arrivals handoff-paths``
-     - 13 min on the r14 build (eight ``sta`` sessions of 3 to 4 min, two at
-       a time, about 4.5 GB each)
+     - 16 min, beside the top's sign-off (eight ``sta`` sessions of 3 to 4 min, two at a time, about 4.5 GB each)
      - 4 per session

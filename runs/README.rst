@@ -474,6 +474,46 @@ stopped before global routing.
      - 0
      -
      -
+   * - r16
+     - ``accel_lane``
+     - release 1.0, ``make signoff`` from an empty build folder, sign-off (PASS)
+     - +67.3
+     - 0
+     - +2.3
+     - none reported
+     - 0
+     - 54.1%
+     - 31,690
+   * - r16
+     - ``accel_sum``
+     - release 1.0, ``make signoff`` from an empty build folder, sign-off (PASS)
+     - +10.8
+     - 0
+     - +9.7
+     - none reported
+     - 0
+     - 53.7%
+     - 40,496
+   * - r16
+     - ``accel_top``
+     - release 1.0, ``make signoff`` from an empty build folder, sign-off (PASS)
+     - +21.5
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     -
+     - 23,158
+   * - r16
+     - flat
+     - extracted timing
+     - +13.4
+     - 0
+     - +2.6
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -494,6 +534,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r13, every level built again from an empty build folder, with the partitions' tree stage in two sessions: `r13_release.rst`_
 - r14, ``make signoff`` in full from a clean checkout: `r14_release.rst`_
 - r15, the candidate output queue, the constraints read again on parasitics, the lane's ECO, and scan chains by clock leaf tried and taken out: `r15_closure.rst`_
+- r16, release 1.0, ``make signoff`` from an empty build folder: `r16_release.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -510,3 +551,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r13_release.rst: r13_release.rst
 .. _r14_release.rst: r14_release.rst
 .. _r15_closure.rst: r15_closure.rst
+.. _r16_release.rst: r16_release.rst

@@ -1,39 +1,39 @@
 name,figure,value
-accel_lane,cell_area_um2,4306.45
+accel_lane,cell_area_um2,4307.62
 accel_lane,core_area_um2,14595.9
 accel_lane,die_area_um2,15721.2
 accel_lane,excepted_endpoints,0
 accel_lane,exceptions,1
-accel_lane,hold_slack_ns,0.002577
+accel_lane,hold_slack_ns,0.002262
 accel_lane,period_ns,1
-accel_lane,power_mw,35.4173
-accel_lane,setup_slack_ns,0.066079
+accel_lane,power_mw,35.4183
+accel_lane,setup_slack_ns,0.06733
 accel_lane,synth_cells,27334
 accel_lane,timed_endpoints,15004
-accel_lane,wire_length_um,176726
-accel_sum,cell_area_um2,5055.66
+accel_lane,wire_length_um,176749
+accel_sum,cell_area_um2,5051.43
 accel_sum,core_area_um2,20015.4
 accel_sum,die_area_um2,21256.5
 accel_sum,excepted_endpoints,0
 accel_sum,exceptions,1
-accel_sum,hold_slack_ns,0.008998
+accel_sum,hold_slack_ns,0.009665
 accel_sum,period_ns,1
-accel_sum,power_mw,52.9568
-accel_sum,setup_slack_ns,0.00963
+accel_sum,power_mw,52.9432
+accel_sum,setup_slack_ns,0.010835
 accel_sum,synth_cells,33791
 accel_sum,timed_endpoints,17772
-accel_sum,wire_length_um,273373
+accel_sum,wire_length_um,273239
 accel_top,bench_pass_cycles,4686
-accel_top,cell_area_um2,3058.26
+accel_top,cell_area_um2,3127.64
 accel_top,core_area_um2,166181
 accel_top,die_area_um2,169723
 accel_top,excepted_endpoints,2332
 accel_top,exceptions,7
-accel_top,hold_slack_ns,0.005257
+accel_top,hold_slack_ns,0.008105
 accel_top,max_delays_ns,1
 accel_top,period_ns,1
-accel_top,power_mw,259.009
-accel_top,setup_slack_ns,0.021155
-accel_top,synth_cells,16416
-accel_top,timed_endpoints,17002
-accel_top,wire_length_um,360393
+accel_top,power_mw,259.914
+accel_top,setup_slack_ns,0.021504
+accel_top,synth_cells,16863
+accel_top,timed_endpoints,17286
+accel_top,wire_length_um,362276

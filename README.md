@@ -9,108 +9,149 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed](runs/images/r13_accel_top_final.png)
+![accel_top routed, run r16](runs/images/r16_accel_top_final.png)
 
-The picture is the routed top of run r13, drawn from its DEF by
-`flow/top/layout_image.py`: the lanes are the tall blocks (two in the northwest,
-two in the southeast), the summing partition is in the southwest, the eight
-sample banks sit at the inner corner of the L, and the northeast notch is left to
-the dedispersion engine.
+The picture is the routed top of run r16, the release run, drawn from its
+final DEF by `flow/top/layout_image.py`: the lanes are the tall blocks (two in
+the northwest, two in the southeast), the summing partition is in the
+southwest, the eight sample banks sit at the inner corner of the L, and the
+northeast notch is left to the dedispersion engine.
 
 ## Targets and results
 
-At commit f53d986 every level is signed off: `accel_lane`, `accel_sum` and
-`accel_top` each give SIGNOFF PASS, in both modes, with setup and hold met at
-every corner, and every one of the project's own checks passes. The flat
-timing across the hierarchy meets setup and hold in both modes at SS and FF,
-and every clock target is met in all four lane instances. In run r13 every
-level was built again from an empty build folder, to GDS, and signed off
-(runs/r13_release.rst); in run r14, `make -j3 signoff` in a fresh clone of
-f53d986 with an empty build folder gave the same figures, final DEF files
-and own-check reports (runs/r14_release.rst). Every layout and timing figure
-in the tables below comes from commit c409d0b (run r13), and
-`runs/signoff.csv` holds the figures that this run recorded; the bench and
-mutant rows come from the benches of this commit (r15).
+Release 1.0 is commit 04794fa, signed off by run r16 (runs/r16_release.rst):
+in a fresh clone of that commit with an empty build folder, `make -j3 signoff`
+with `SIGNOFF_FLAGS=--record` built every level to GDS, wrote the hand-off
+package, and gave SIGNOFF PASS at `accel_lane`, `accel_sum` and `accel_top` in
+both modes, with setup and hold met at every corner; the project's own checks
+and the scan and reset simulations passed at every level and on the assembled
+design. Every figure below comes from that run, and `runs/signoff.csv` holds
+the figures that it recorded. `signoff/pending` is empty.
 
-The current commit is not yet signed off as a whole. Since r14 the candidate
-output has a two-entry queue in place of its output register, the top's tree
-stage has lost the step that protected the old register's `cand_ready` cone,
-every level reads its constraints again on parasitics at the route and ECO
-stages, the lane has an ECO stage, and the ECO repairs hold without stale
-parasitics. Run r15 built the changed levels in a working build
-(runs/r15_closure.rst): both partitions give SIGNOFF PASS (setup and hold
-+67.3 and +2.3 ps in the lane, +10.8 and +9.7 ps in the summing partition),
-and the top, built on r13's partitions, passes every check but `record`,
-whose comparison with r13's recorded figures finds the queue's 447 more
-synthesized cells (setup +19.9 ps, hold +7.8 ps). On the r15 partitions the
-top reached its hold stage with no endpoint under 5 ps (+21.5 and +8.1 ps on
-the stage's own reading) and was not signed off. The full `make signoff` of
-this commit from an empty build folder is the next run. `signoff/pending` is
-empty.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in r16 | Basis |
 |---|---|---|---|
-| Pass time, four trials | at most 5,250 cycles | 4,686 cycles | top bench, workload run |
-| Setup slack at SS, extracted | at least 0 | lane +66.1 ps, summing +9.6 ps, top +21.2 ps | r13 |
-| Hold slack at SS and FF, extracted | at least 0 | lane +2.6 ps, summing +9.0 ps, top +5.3 ps (at FF, `u_gather/read_addr[1]` to `u_gather/read_half_q` SI) | r13 |
-| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 | r13 |
-| Clock pin slew at TT | at most 60 ps | met at every level | r13 |
-| Clock skew inside a partition | at most 100 ps | lane 59.2 ps, summing 37.3 ps | own clock report, r13 |
-| Utilization | lane 54%, summing 52% | 54.1%, 53.8%: cells, taps and macros over the core of the final layout, fill and decap left out, against the target with 2 points either way; each outline was set at its target from the first full pass, and the later repairs, hold buffers most of all, take the summing partition above it | r13, own checks |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.73% | r13 |
-| DRC and LVS | clean | clean at every level | r13 |
-| Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 4, summing 6; gate-level 24 of 24 at the top (r13) | signoff `bench`, `gatesim` |
-| Mutants caught, all / control | 85% / 70% | lane 100% / 90%, summing 100% / 100%, top 90% / 85% | signoff `mutants`, r15 benches |
-| RTL line / branch coverage | 90% / 90% | every level over 97% on both | signoff `coverage` |
+| Pass time, four trials | at most 5,250 cycles | 4,686 cycles | the top bench's sustained workload run on the RTL |
+| Setup slack at SS, extracted | at least 0 | lane +67.3 ps, summing +10.8 ps, top +21.5 ps | `signoff` at each level on its own parasitics, propagated clocks, 5% OCV, 30 ps uncertainty, both modes |
+| Hold slack at SS and FF, extracted | at least 0 | lane +2.3 ps, summing +9.7 ps (both at FF), top +8.1 ps (at FF, `u_engine/pass_coef[23]` to `u_engine/step_q[43]` SI) | as above, 8 ps uncertainty |
+| Slew, pins over 320 ps at SS | none | lane 0, summing 0, top 0 (worst 271 ps) | `signoff` `electrical` |
+| Clock pin slew at TT | at most 60 ps | lane 25.2 ps, summing 41.5 ps, top 24.7 ps | `signoff` `clocks` |
+| Clock skew inside a partition | at most 100 ps | lane 59.0 ps, summing 34.2 ps | own clock report, every register and SRAM clock pin, port registers included |
+| Utilization | lane 54%, summing 52% | 54.1%, 53.7% | cells, taps and macros over the core of the final layout, fill and decap left out (`signoff`'s figure). The requirement states the targets and no tolerance. Each outline was sized at its target from the first full pass and frozen, and the later repairs, hold buffers most of all, raise the final figure. The project's own checks hold the placed design within 3 points and the final layout within 2 points of the target; these bounds are the project's own |
+| Die area, frozen outlines | lane 15,721.3 um2, summing 21,256.5 um2, top bounding box 169,723.4 um2 | 15,721.2, 21,256.5 and 169,723.3 um2 | `signoff` `goals` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.38%, summing 0.26%, top VDD 1.80%, VSS 1.73% | `signoff` `ir`, static, at the workload run's activity; estimates, since the macros' power rests on typical-only models |
+| DRC and LVS | clean | clean at every level: no marker outside the rules that stock blocks break too, and every wire traced to its cells' pins | `signoff` `drc` and `lvs`: ASAP7 has no sign-off deck beyond the flow's, the DRC deck runs on sampled windows, and the LVS traces metal to pins without extracting devices |
+| Bench runs on RTL and netlists | all pass | top 12 runs (16 items), lane 4 runs, summing 6 runs; gate-level 24 of 24 at the top, 8 of 8 in the lane, 12 of 12 in the summing partition | `signoff` `bench` and `gatesim` |
+| Mutants caught, all / control | 85% / 70% | lane 100% / 90%, summing 100% / 100%, top 90% / 85% | `signoff` `mutants`, its draw of 30 and 20 at each level |
+| RTL line / branch coverage | 90% / 90% | lane 99.0% / 97.9%, summing 99.4% / 99.3%, top 98.7% / 98.1% | `signoff` `coverage` |
 
 The flat design, measured on the routed top with the routed partitions
-(`make own-checks`, run r13):
+(`make own-checks` and the hand-off's flat reports, run r16):
 
-| Target | Limit | Measured |
+| Target | Limit | Measured in r16 |
 |---|---|---|
-| Insertion delay, clk, flat | at most 600 ps | 534.6 ps (572.9 ps late with OCV) |
-| Skew over all clk sinks, flat | at most 100 ps | 75.5 ps over 20,655 sinks |
-| Lane clock-pin latency against its 246 ps budget | within 20 ps | -4.1, -9.9, -5.4, -11.2 ps (u_lane0 to u_lane3) |
-| Summing clock-pin latency against its 309 ps budget | within 20 ps | +7.2 ps |
-| Flat setup slack, SS | at least 0 | func +12.0 ps, shift +322.6 ps |
-| Flat hold slack, SS and FF, both modes | at least 0 | func +12.2 ps at SS, +3.1 ps at FF; shift +12.2 ps at SS, +3.1 ps at FF |
-| Hold-buffer area | under 10% per level and flat | lane 4.0%, summing 9.1%, top 6.3%, flat 5.3% |
-| SLVT share | at most 32% of cells | flat 0.4% |
-| Channels between partitions | at most 12 um | 10.4 um |
+| Insertion delay, clk, flat | at most 600 ps | 557.5 ps, midway between early and late arrival (596.3 ps late with OCV) |
+| Skew over all clk sinks, flat | at most 100 ps | 86.1 ps over 20,726 sinks |
+| Lane clock-pin latency against its 246 ps budget | within 20 ps | +2.3, +5.1, +12.9, +18.9 ps (u_lane0 to u_lane3) |
+| Summing clock-pin latency against its 309 ps budget | within 20 ps | +19.4 ps |
+| Flat setup slack, SS | at least 0 | func +13.4 ps, shift +306.1 ps |
+| Flat hold slack, SS and FF, both modes | at least 0 | func +10.7 ps at SS, +2.6 ps at FF; shift +14.6 ps at SS, +2.6 ps at FF |
+| Hold-buffer area | under 10% per level and flat | lane 4.02%, summing 9.06%, top 6.19%, flat 5.29% |
+| SLVT share | at most 32% of cells | flat 0.5% (lane 0.3%, summing 0.2%, top 2.0%) |
+| Channels between partitions | at most 12 um | 10.37 um |
 | Functional nets joining two partition pins | none | none |
 | Scan shift through every chain | all chains | all, every level and assembled |
-| Control outputs known after reset, four-state | all | all, at the partitions and in the assembled netlist, from four cycles before release |
+| Control outputs known after reset, four-state | all | all, at the partitions and in the assembled netlist |
 
 Every clock target is met in all four lane instances.
-runs/r15_closure.rst gives the next steps.
 
 The SRAM models have a typical view only, so every timing, power and IR figure
 that passes through an SRAM is an estimate.
 
-## Known weaknesses
+## Release 1.0
 
+Release 1.0 is commit 04794fa. Run r16 built it on the project's build machine
+(15 cores, 48 GB) in a fresh clone with an empty build folder: `make -j3
+signoff SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`, started at 23:21 and ended at
+04:41 with exit status 0 (5 hours 20 minutes). The target built every level
+from synthesis to GDS with the ECOs, the partition views and the hand-off
+package, ran `signoff run --record` at each level in both modes at SS, TT and
+FF, and ran the project's own checks, the flat timing and the scan and reset
+simulations.
+
+What was not run in r16:
+
+- `signoff run --release`, which applies the release bars. Run afterwards on
+  the same build with `--out` folders of their own, the lane and the summing
+  partition gave SIGNOFF PASS with 29 checks passed each, their `record`
+  checks comparing 14 of 14 figures with the ones that r16 wrote. The top
+  was not run with it.
+- `make model`, the Murphi models, which stand outside sign-off.
+- A DRC deck beyond the flow's own: ASAP7 has no other, and `signoff` `drc`
+  judges against a stock block's classes of error.
+
+The hand-off package is written to `build/handoff/`, and the integration
+notes (Santiam-ACS integration notes) explain each file and hold the release
+run's pins, budgets, arrivals and flat timing in tables:
+
+| View | In `build/handoff/` | Built by |
+|---|---|---|
+| Layout, the top's with the partitions inside it | `LEVEL/LEVEL.gds` | `make finish-LEVEL` |
+| Abstract | `LEVEL/LEVEL.lef` | `make views` (partitions), `make handoff` (top) |
+| Timing models at SS, TT and FF | `LEVEL/LEVEL_ss.lib`, `_tt.lib`, `_ff.lib` | `make views` (partitions), `make handoff` (top) |
+| Netlist and extracted parasitics | `LEVEL/LEVEL.v`, `LEVEL/LEVEL.spef` | `make finish-LEVEL` |
+| Constraints of each mode | `LEVEL/LEVEL.func.sdc`, `LEVEL.shift.sdc`, with `accel_top.sdc` or `partition.sdc` | copied from `constraints/` |
+| Partition port budgets | `accel_lane/accel_lane_budgets.txt`, `accel_sum/accel_sum_budgets.txt` | `make handoff-budgets` |
+| Clock arrivals per placed instance, SS and FF, both modes | `flat/clock_arrivals.csv`, `.txt` | `make handoff-arrivals` |
+| Flat timing on extracted parasitics of both levels | `flat/flat_paths.csv`, `.txt`, `flat_paths_MODE_CORNER.rpt` | `make handoff-paths` |
+| Manifest: size, SHA-256 and commit of every file | `manifest.csv` | `make handoff` |
+
+`make handoff` builds the whole package, and `make integration-tables`
+writes the integration notes' tables from it.
+
+CI (`.ci/run`, which runs `make ci`) passed in a fresh clone of 04794fa with
+an empty `HOME` in 20 minutes 19 seconds, beside the top's routing in r16.
+
+## Open items and known weaknesses
+
+No check of `signoff` or of the project fails, and `signoff/pending` is
+empty. What is open, and the weaknesses that a chip team should know of:
+
+- The summing partition's hold buffers are 9.06% of its cell area against
+  the bound of 10% (lane 4.02%, top 6.19%). By the path that each
+  buffer delays, most sit on scan hops between flops on different clock
+  leaves, because the scan stage orders the chains on a rough placement
+  before there is a tree (scan hops 5.46% of its cell area, input ports 2.13%, functional pairs 1.48%; in the lane 1.88%, 1.11% and 1.04%). Ordering the chains by clock leaf
+  after the tree cut those hops by three quarters in r15, but the `signoff`
+  `rtl` check then failed to pair the registers that synthesis names after an
+  alias (`capture_info`, an alias of the lane's `issue_stage[1]`, and the
+  summing partition's `u_norm_thresh.product`), although the netlists
+  differed only in scan wiring. The chains therefore keep the scan stage's
+  order. The next step is to remove those aliases from the RTL, or keep the
+  registers' RTL names through synthesis, so that the check pairs them by
+  name, and then order the chains by leaf.
+- Each placed copy meets its clock-pin budget within 20 ps, but `u_lane3` and
+  `u_sum` have little to spare: at SS they arrive 18.9 and 19.4 ps after their
+  budgets. In r13 the lane pins arrived 4 to 11 ps early and `u_sum` 7.2 ps
+  late. The top's tree built since the candidate queue (r15) reaches every
+  pin about 15 ps later, and its aim was not tuned again. The greatest
+  insertion, 596.3 ps late with OCV, is 3.7 ps under the 600 ps limit for the
+  same reason.
 - The port budgets count from a register near the mean clock arrival, which
   each tool picks again from the design that it has loaded. Every stage that
-  repairs on parasitics now reads the constraints again to pick on them, as
-  sign-off does, but the picks still differ from tool to tool (r15's lane
-  route stage picked `u_index/coef_hold[7]`, its ECO `coef_hold[17]`), so the
-  hold slack of the short input paths moves by a few ps between them.
-- The top's hold stage after the ECO swaps cells to slower threshold voltages
-  on the paths under its 5 ps target, judged against its own pick of the
-  reference register; in r13 and in r15's top it swapped none.
-- The summing partition's hold buffers are 9.1% of its cell area against 10%,
-  most of them on scan hops between flops on different clock leaves. Chains
-  ordered by clock leaf after the tree cut the hops' buffers, but then the
-  `signoff` `rtl` check no longer paired registers that synthesis names after
-  an alias (the lane's `issue_stage[1]`, the summing partition's
-  `u_norm_thresh.product`), although the netlists differed only in scan
-  wiring (runs/r15_closure.rst). The chains therefore keep the scan stage's
-  order.
+  repairs on parasitics reads the constraints again to pick on them, as
+  sign-off does, but the picks still differ from tool to tool (the lane's
+  route stage picks `u_index/coef_hold[7]`, its ECO `coef_hold[17]`; the
+  summing partition's `u_norm_thresh/product[262]` and
+  `u_fifo/entries[353]`), so the hold slack of the short input paths moves
+  by a few ps between them.
+- The top's hold stage after the ECO swaps cells to slower threshold
+  voltages on the paths under its 5 ps target, judged against its own pick
+  of the reference register; in r16 it found no endpoint under that target on its own reading (worst 8.1 ps) and swapped none.
 - The top's tree stage puts the hub's first buffers in slots east of the
   hub's point (the banks' keep-out takes the slots west of it), so the bank
   taps' routes leave eastwards and come back past the point. The top's
-  static IR drop now peaks at the banks' own supply pins (1.80% in r11 to r13, as in
-  r09), 0.2 points under the limit.
+  static IR drop peaks at the banks' own supply pins (VDD 1.80% at `u_bank3/u_ram`), close
+  to its 2% share.
 - Eight mutants survive the benches, each with a written reason why no test
   at the ports can see it, which is a reading of the code and not a proof:
   the lane's 99 (a bank's chip enable stuck on, which only costs power) and
@@ -126,7 +167,15 @@ that passes through an SRAM is an estimate.
   sends six. The bench's checks that `cand_valid` and `cand_data` are known
   act only in a four-state simulator, and the bench runs in Verilator; the
   four-state reset simulation checks `cand_valid` after reset.
-- The SRAM models have a typical view only (above).
+- The flat report's path groups (inside, into and out of each partition,
+  top ports, top internal) do not hold the design's worst flat setup path:
+  at SS in the functional mode the whole design's worst is +13.4 ps and the
+  worst group's +20.3 ps. The endpoint was not looked up; the groups are
+  formed from register and port endpoints, so a clock-gate enable is the
+  likely one.
+- The SRAM models have a typical view only, so every figure through an SRAM
+  is an estimate (above).
+
 
 ## RTL freeze
 
@@ -167,7 +216,7 @@ needs Rumur (Debian package `rumur`).
 | `make check-floorplan` | floorplan and scan targets of every placed level |
 | `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics, the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
 | `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, each partition's port budgets, the flat clock arrivals per placed instance and the flat paths by group at SS and FF in both modes, and a manifest with sizes, checksums and commit (doc/integration.rst) |
-| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 4 hours 53 minutes in r14 with `SIGNOFF_JOBS=7`. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 5 hours 20 minutes in r16 with `SIGNOFF_JOBS=7`. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
 | `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area and its split by path class, SLVT share, utilization, channel widths and partition-to-partition nets |
 | `make scan-sim-selftest`, `make own-checks-selftest`, `make handoff-selftest` | the same scripts on deliberately broken inputs, where each must fail |
