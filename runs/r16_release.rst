@@ -138,7 +138,9 @@ What was not run
 - ``make model`` (the Murphi models), which runs outside sign-off.
 - ``signoff run --release`` at the top (above).
 - The flat report's groups (inside, into and out of each partition, top
-  ports, top internal) do not hold the worst flat setup path at SS: the
-  whole design's worst is +13.4 ps, the worst group +20.3 ps. Which endpoint
-  it is was not looked up; clock-gate enables are the likely ones, since
-  the groups are formed from register and port endpoints.
+  ports, top internal) are formed from register and port endpoints and
+  leave out clock-gate enables, where the whole design's worst flat setup
+  path ends: ``u_sum/u_list/candidate[31]`` to the enable of
+  ``u_sum/u_list/gen_entry[30].u_gate/u_icg``, +13.4 ps at SS in the
+  functional mode (own flat timing report), against +20.3 ps for the worst
+  group. The groups were not extended in this run.

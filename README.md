@@ -168,11 +168,12 @@ empty. What is open, and the weaknesses that a chip team should know of:
   act only in a four-state simulator, and the bench runs in Verilator; the
   four-state reset simulation checks `cand_valid` after reset.
 - The flat report's path groups (inside, into and out of each partition,
-  top ports, top internal) do not hold the design's worst flat setup path:
-  at SS in the functional mode the whole design's worst is +13.4 ps and the
-  worst group's +20.3 ps. The endpoint was not looked up; the groups are
-  formed from register and port endpoints, so a clock-gate enable is the
-  likely one.
+  top ports, top internal) are formed from register and port endpoints, so
+  they leave out clock-gate enables. The design's worst flat setup path is
+  one: at SS in the functional mode it runs from
+  `u_sum/u_list/candidate[31]` to the enable of
+  `u_sum/u_list/gen_entry[30].u_gate/u_icg` at +13.4 ps (own flat timing
+  report), while the worst group shows +20.3 ps.
 - The SRAM models have a typical view only, so every figure through an SRAM
   is an estimate (above).
 
