@@ -117,25 +117,26 @@ No check of `signoff` or of the project fails, and `signoff/pending` is
 empty. What is open, and the weaknesses that a chip team should know of:
 
 - The summing partition's hold buffers are 9.06% of its cell area against
-  the bound of 10% (lane 4.02%, top 6.19%). By the path that each
-  buffer delays, most sit on scan hops between flops on different clock
-  leaves, because the scan stage orders the chains on a rough placement
-  before there is a tree (scan hops 5.46% of its cell area, input ports 2.13%, functional pairs 1.48%; in the lane 1.88%, 1.11% and 1.04%). Ordering the chains by clock leaf
-  after the tree cut those hops by three quarters in r15, but the `signoff`
-  `rtl` check then failed to pair the registers that synthesis names after an
-  alias (`capture_info`, an alias of the lane's `issue_stage[1]`, and the
-  summing partition's `u_norm_thresh.product`), although the netlists
-  differed only in scan wiring. The chains therefore keep the scan stage's
-  order. The next step is to remove those aliases from the RTL, or keep the
-  registers' RTL names through synthesis, so that the check pairs them by
-  name, and then order the chains by leaf.
-- Each placed copy meets its clock-pin budget within 20 ps, but `u_lane3` and
-  `u_sum` have little to spare: at SS they arrive 18.9 and 19.4 ps after their
-  budgets. In r13 the lane pins arrived 4 to 11 ps early and `u_sum` 7.2 ps
-  late. The top's tree built since the candidate queue (r15) reaches every
-  pin about 15 ps later, and its aim was not tuned again. The greatest
-  insertion, 596.3 ps late with OCV, is 3.7 ps under the 600 ps limit for the
-  same reason.
+  the bound of 10% (lane 4.02%, top 6.19%). By the path that each buffer
+  delays, most sit on scan hops between flops on different clock leaves,
+  because the scan stage orders the chains on a rough placement before there
+  is a tree (scan hops 5.46% of its cell area, input ports 2.13%, functional
+  pairs 1.48%; in the lane 1.88%, 1.11% and 1.04%). Ordering the chains by
+  clock leaf after the tree cut those hops by three quarters in r15, but the
+  `signoff` `rtl` check then failed to pair the registers that synthesis
+  names after an alias (`capture_info`, an alias of the lane's
+  `issue_stage[1]`, and the summing partition's `u_norm_thresh.product`),
+  although the netlists differed only in scan wiring. The chains therefore
+  keep the scan stage's order. The next step is to remove those aliases from
+  the RTL, or keep the registers' RTL names through synthesis, so that the
+  check pairs them by name, and then order the chains by leaf.
+- Each placed copy meets its clock-pin budget within 20 ps, but `u_lane3`
+  and `u_sum` have little to spare: at SS they arrive 18.9 and 19.4 ps after
+  their budgets. In r13 the lane pins arrived 4 to 11 ps early and `u_sum`
+  7.2 ps late. The top's tree built since the candidate queue (r15) reaches
+  every pin about 15 ps later, and its aim was not tuned again. The greatest
+  insertion, 596.3 ps late with OCV, is 3.7 ps under the 600 ps limit for
+  the same reason.
 - The port budgets count from a register near the mean clock arrival, which
   each tool picks again from the design that it has loaded. Every stage that
   repairs on parasitics reads the constraints again to pick on them, as
@@ -146,34 +147,35 @@ empty. What is open, and the weaknesses that a chip team should know of:
   by a few ps between them.
 - The top's hold stage after the ECO swaps cells to slower threshold
   voltages on the paths under its 5 ps target, judged against its own pick
-  of the reference register; in r16 it found no endpoint under that target on its own reading (worst 8.1 ps) and swapped none.
+  of the reference register; in r16 it found no endpoint under that target
+  on its own reading (worst 8.1 ps) and swapped none.
 - The top's tree stage puts the hub's first buffers in slots east of the
   hub's point (the banks' keep-out takes the slots west of it), so the bank
   taps' routes leave eastwards and come back past the point. The top's
-  static IR drop peaks at the banks' own supply pins (VDD 1.80% at `u_bank3/u_ram`), close
-  to its 2% share.
+  static IR drop peaks at the banks' own supply pins (VDD 1.80% at
+  `u_bank3/u_ram`), close to its 2% share.
 - Eight mutants survive the benches, each with a written reason why no test
   at the ports can see it, which is a reading of the code and not a proof:
   the lane's 99 (a bank's chip enable stuck on, which only costs power) and
-  107 (the issue valids not cleared by the lane reset, whose stale writes land
-  in a pair that is rewritten whole before it is read), and the top's 14 (the
-  crossbar's read enable stuck on), 22 (a threshold copy's reset value, loaded
-  before its first use), 29 (a tag bit of lane 0 that lane 3's tag overwrites),
-  95 (a pair-tag load condition whose tag cannot change during a load), 97 (a
-  post-processing start that ignores a busy flag which is always clear by
-  then) and 102 (a status snapshot taken a few cycles fresher).
-- The candidate bench requires four waiting words to leave back to back after
-  a back-up, the depth that the interface specification gives; the queue
-  sends six. The bench's checks that `cand_valid` and `cand_data` are known
-  act only in a four-state simulator, and the bench runs in Verilator; the
-  four-state reset simulation checks `cand_valid` after reset.
-- The flat report's path groups (inside, into and out of each partition,
-  top ports, top internal) are formed from register and port endpoints, so
-  they leave out clock-gate enables. The design's worst flat setup path is
-  one: at SS in the functional mode it runs from
-  `u_sum/u_list/candidate[31]` to the enable of
-  `u_sum/u_list/gen_entry[30].u_gate/u_icg` at +13.4 ps (own flat timing
-  report), while the worst group shows +20.3 ps.
+  107 (the issue valids not cleared by the lane reset, whose stale writes
+  land in a pair that is rewritten whole before it is read), and the top's
+  14 (the crossbar's read enable stuck on), 22 (a threshold copy's reset
+  value, loaded before its first use), 29 (a tag bit of lane 0 that lane 3's
+  tag overwrites), 95 (a pair-tag load condition whose tag cannot change
+  during a load), 97 (a post-processing start that ignores a busy flag which
+  is always clear by then) and 102 (a status snapshot taken a few cycles
+  fresher).
+- The candidate bench requires four waiting words to leave back to back
+  after a back-up, the depth that the interface specification gives; the
+  queue sends six. The bench's checks that `cand_valid` and `cand_data` are
+  known act only in a four-state simulator, and the bench runs in Verilator;
+  the four-state reset simulation checks `cand_valid` after reset.
+- The flat report's path groups (inside, into and out of each partition, top
+  ports, top internal) are formed from register and port endpoints, so they
+  leave out clock-gate enables. The design's worst flat setup path is one:
+  at SS in the functional mode it runs from `u_sum/u_list/candidate[31]` to
+  the enable of `u_sum/u_list/gen_entry[30].u_gate/u_icg` at +13.4 ps (own
+  flat timing report), while the worst group shows +20.3 ps.
 - The SRAM models have a typical view only, so every figure through an SRAM
   is an estimate (above).
 
