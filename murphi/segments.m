@@ -343,7 +343,6 @@ ruleset choice: choice_t do
   rule "clock"
     (bit(choice, START_BIT) -> may_start()) &
     (bit(choice, PASSES_BIT) -> bit(choice, START_BIT) & engine.pass = 0) &
-    (bit(choice, TS_VALID_BIT) -> ingest.ready) &
     (bit(choice, SUM_GO_BIT) -> sum_has_work()) &
     forall l: lane_t do bit(choice, LANE_GO_BIT + l) -> lane_has_work(l) endforall
   ==>
@@ -405,11 +404,12 @@ ruleset choice: choice_t do
     ingest.word_in := ts_ready & bit(choice, TS_VALID_BIT);
 
     -- ts_ready looks one word ahead, because the word offered in this cycle is
-    -- known only once it is in the input register.
+    -- known only once it is in the input register. The source offers a word or
+    -- none in any cycle, and ts_ready counts the word only if it is taken.
     next_segment := ingest_segment;
     next_word := ingest_word;
     for step: 0..1 do
-      if (step = 0 & word_in) | (step = 1 & ts_ready) then
+      if (step = 0 & word_in) | (step = 1 & ts_ready & bit(choice, TS_VALID_BIT)) then
         if next_word = SEGMENT_WORDS - 1 then
           next_word := 0;
           next_segment := (next_segment + 1) % SEGMENT_IDS;
@@ -419,6 +419,7 @@ ruleset choice: choice_t do
       endif;
     endfor;
     ingest.ready := next_word != 0 | half_state[half_of(next_segment)] = FREE;
+    assert ingest.ready | !ts_ready | bit(choice, TS_VALID_BIT) "ts_ready falls in a cycle without a word";
 
     -- engine_ctrl: loaded pulses, release, copies
     for l: lane_t do

@@ -34,6 +34,8 @@ module accel_top (
   logic             fabric_rst_n;
   logic             core_in_reset_h;
   logic             fabric_rst_seen_n;
+  logic             fabric_rst_echo_n;
+  logic             held_rst_n;
   logic [3:0]       lane_rst_n;
   logic             sum_rst_n;
 
@@ -124,6 +126,8 @@ module accel_top (
     .fabric_rst_n      (fabric_rst_n),
     .core_in_reset_h   (core_in_reset_h),
     .fabric_rst_seen_n (fabric_rst_seen_n),
+    .fabric_rst_echo_n (fabric_rst_echo_n),
+    .held_rst_n        (held_rst_n),
     .lane_rst_n        (lane_rst_n),
     .sum_rst_n         (sum_rst_n)
   );
@@ -470,6 +474,7 @@ module accel_top (
   ahb_regs u_regs (
     .hclk               (hclk),
     .fabric_rst_n       (fabric_rst_n),
+    .held_rst_n         (held_rst_n),
     .scan_en            (scan_en),
     .hsel               (hsel),
     .haddr              (haddr),
@@ -507,6 +512,8 @@ module accel_top (
     .core_rst_n         (core_rst_n),
     .core_in_reset_h    (core_in_reset_h),
     .fabric_rst_seen_n  (fabric_rst_seen_n),
+    .fabric_rst_echo_n  (fabric_rst_echo_n),
+    .held_rst_n         (held_rst_n),
     .scan_en            (scan_en),
     .launch_settings    (launch_settings),
     .launch_twiddle     (launch_twiddle),

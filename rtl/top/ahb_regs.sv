@@ -5,6 +5,7 @@
 module ahb_regs (
   input  logic             hclk,
   input  logic             fabric_rst_n,
+  input  logic             held_rst_n,
   input  logic             scan_en,
 
   input  logic             hsel,
@@ -285,16 +286,19 @@ module ahb_regs (
   assign launch_twiddle  = write_now && target_twiddle_high;
   assign resend_allow    = (state != COMMIT);
 
-  // Engine settings
+  // Engine settings. These registers, the lane registers and the twiddle
+  // registers are the crossing's held data, so a fabric reset returns them to
+  // their reset values only through held_rst_n, once the core can no longer
+  // take a message sent before the reset.
   clock_gate u_engine_gate (
     .clk         (hclk),
-    .enable      ((write_now && target_engine) || !fabric_rst_n),
+    .enable      ((write_now && target_engine) || !held_rst_n),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   always_ff @(posedge engine_clk) begin
-    if (!fabric_rst_n) begin
+    if (!held_rst_n) begin
       ctrl_enable <= 1'b0;
       passes      <= 10'd1;
       scale       <= {3{16'h0100}};
@@ -321,13 +325,13 @@ module ahb_regs (
 
     clock_gate u_lane_gate (
       .clk         (hclk),
-      .enable      ((write_now && target_lane && addr_q[3:2] == 2'(l)) || !fabric_rst_n),
+      .enable      ((write_now && target_lane && addr_q[3:2] == 2'(l)) || !held_rst_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[l])
     );
 
     always_ff @(posedge lane_clk[l]) begin
-      if (!fabric_rst_n) begin
+      if (!held_rst_n) begin
         a0_q   <= 40'd0;
         step_q <= 40'd0;
       end else begin
@@ -344,16 +348,19 @@ module ahb_regs (
     assign step[l] = step_q;
   end
 
-  // Twiddle word, held until the next TWD_HI write
+  // Twiddle word, held until the next TWD_HI write. The low half is the TWD_LO
+  // staging register, with reset value 0.
   clock_gate u_twiddle_gate (
     .clk         (hclk),
-    .enable      (write_now && target_twiddle),
+    .enable      ((write_now && target_twiddle) || !held_rst_n),
     .test_enable (scan_en),
     .gated_clk   (twiddle_clk)
   );
 
   always_ff @(posedge twiddle_clk) begin
-    if (target_twiddle_high) begin
+    if (!held_rst_n) begin
+      twiddle_low <= 32'd0;
+    end else if (target_twiddle_high) begin
       twiddle_high <= hwdata_q;
       twiddle_addr <= addr_q[8:1];
     end else begin

@@ -11,6 +11,8 @@ module cfg_cdc (
   input  logic             core_rst_n,
   input  logic             core_in_reset_h,
   input  logic             fabric_rst_seen_n,
+  input  logic             fabric_rst_echo_n,
+  input  logic             held_rst_n,
   input  logic             scan_en,
 
   // Fabric side
@@ -85,16 +87,24 @@ module cfg_cdc (
   // Settings request, fabric side. Like a write, the resend waits for the
   // status update of the message before it, so the toggle copied into STATUS
   // is never a whole message behind.
-  assign launch_resend = resend_pending && !core_in_reset_h && fabric_rst_n && resend_allow &&
-                         !channel_busy && (request_toggle == status_request_seen);
+  assign launch_resend = resend_pending && !core_in_reset_h && fabric_rst_n && fabric_rst_echo_n &&
+                         resend_allow && !channel_busy && (request_toggle == status_request_seen);
   assign launch_any    = launch_settings || launch_twiddle || launch_resend;
 
   always_ff @(posedge hclk) begin
     if (!handshake_rst_h_n) begin
-      request_toggle  <= 1'b0;
+      request_toggle <= 1'b0;
+    end else if (launch_any) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // The message kind is held data like the settings: a fabric reset clears it
+  // only through held_rst_n, and a core reset only once the core is in reset.
+  always_ff @(posedge hclk) begin
+    if (core_in_reset_h || !held_rst_n) begin
       message_twiddle <= 1'b0;
     end else if (launch_any) begin
-      request_toggle  <= !request_toggle;
       message_twiddle <= launch_twiddle;
     end
   end
@@ -121,8 +131,12 @@ module cfg_cdc (
 
   // STATUS.BUSY stays set until a status update taken after the core applied
   // the last message has arrived, so STATUS read with BUSY clear is never
-  // older than the settings and twiddle words sent before.
-  assign status_busy = resend_waiting || channel_busy || (request_toggle != status_request_seen);
+  // older than the settings and twiddle words sent before. After a fabric
+  // reset it also stays set until the core has seen the reset end, so that no
+  // message is sent that the held-data reset of a fabric reset could still
+  // meet in flight.
+  assign status_busy = resend_waiting || channel_busy || (request_toggle != status_request_seen) ||
+                       !fabric_rst_echo_n;
 
   assert property (@(posedge hclk) disable iff (!handshake_rst_h_n)
     !(launch_settings || launch_twiddle) || (!channel_busy && !(launch_settings && launch_twiddle)));

@@ -8,6 +8,8 @@ module reset_ctrl (
   output logic       fabric_rst_n,
   output logic       core_in_reset_h,
   output logic       fabric_rst_seen_n,
+  output logic       fabric_rst_echo_n,
+  output logic       held_rst_n,
   output logic [3:0] lane_rst_n,
   output logic       sum_rst_n
 );
@@ -45,6 +47,21 @@ module reset_ctrl (
   );
 
   assign core_in_reset_h = !core_rst_seen_n;
+
+  // The fabric reset as the core has seen it, back in hclk. It falls only after
+  // the core's side of the settings handshake has been cleared for the fabric
+  // reset, and rises only after the core has seen that reset end.
+  sync_2ff u_fabric_reset_echo (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (fabric_rst_seen_n),
+    .q     (fabric_rst_echo_n)
+  );
+
+  // Reset of the data that the crossing holds for the core: only once the core
+  // can no longer take a message sent before the fabric reset. With the minimum
+  // hresetn length it acts while the fabric reset is still asserted.
+  assign held_rst_n = fabric_rst_n | fabric_rst_echo_n;
 
   // Partition resets, one register each on that partition's clock branch.
   // They are kept apart on purpose, so synthesis must not merge them.

@@ -29,6 +29,7 @@ module ts_ingest (
   logic [8:0]  after_index;
   logic        next_free;
   logic        after_free;
+  logic        taken;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -36,7 +37,7 @@ module ts_ingest (
     if (!rst_n) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= ts_valid & ready_q;
+      in_valid_q <= taken;
     end
   end
 
@@ -74,9 +75,12 @@ module ts_ingest (
 
   assign stored = half_busy;
 
-  // ts_ready is registered, so it looks one word ahead. It stays high only if
-  // the half of the next word is free and, when a word may arrive this cycle,
-  // the half of the word after it too. No skid buffer is then needed.
+  // ts_ready is registered, so it looks one word ahead. next_index is the
+  // word offered in this cycle. If it is taken, ts_ready for the next cycle
+  // follows the half of the word after it, and otherwise the half of the same
+  // word, so a cycle without a word never lowers ts_ready. No skid buffer is
+  // then needed.
+  assign taken       = ts_valid & ready_q;
   assign next_index  = word_count + {8'd0, in_valid_q};
   assign after_index = next_index + 9'd1;
   assign next_free   = !half_busy[next_index[8]];
@@ -86,7 +90,7 @@ module ts_ingest (
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= next_free & (after_free | !ready_q);
+      ready_q <= taken ? after_free : next_free;
     end
   end
 
