@@ -134,8 +134,9 @@ sign-off and the project's checks.
      - ``cand_ready`` drives the output register's load enable directly (until
        the output queue of row 21 replaced the register; a ready seen late is
        still never possible, since the queue takes ``cand_ready`` unregistered).
-       ``scan_en`` is an unregistered buffer tree, timed in the shift mode and
-       held at 0 in the functional mode.
+       ``scan_en`` is an unregistered buffer tree, held at 1 in the shift mode
+       and at 0 in the functional mode, so sign-off does not time its tree. The
+       clock-tree stage repairs its hold with it free.
      - ``cand_ready``, ``cand_stall``, ``cand_backpressure``, scan shift simulation
        through all chains
    * - 12

@@ -220,9 +220,9 @@ wire from each reset pin and checks no hold on it (section Port budgets).
    * - ``hresetn``
      - ``hclk``
      - 8 ``hclk`` cycles
-     - returns the registers of the AHB-Lite slave to their reset values and
-       drops a message in flight. The engine keeps running on its last
-       applied settings.
+     - returns the registers of the AHB-Lite slave to their reset values, and
+       a message in flight is applied whole or not at all. The engine keeps
+       running on its last applied settings.
 
 Both minimum lengths come to 16 ns, which lets each reset reach the other
 domain's side of the settings handshake and clear it while the reset is still
@@ -253,8 +253,8 @@ candidate queue's read pointer, its two full flags and ``cand_valid``, and
 ready would send a word twice or drop one. The next ``hreadyout`` and ``hresp`` are computed from
 the raw AHB-Lite pins, so that the slave answers in the first data-phase
 cycle. ``scan_en`` goes through an unregistered buffer tree to every scan flop
-and clock gate, is held at 0 in the functional mode and timed in the shift
-mode.
+and clock gate, and is held at 1 in the shift mode and at 0 in the functional
+mode, so sign-off does not time its tree.
 
 The reference edge lies at the mean insertion of the port registers, measured
 by the sign-off of each level from its own clock pin. The chip's registers

@@ -433,7 +433,8 @@ the next pass. The top therefore does not use ``lane_ready`` in the cycle in
 which its output register holds ``pass_start`` and in the two cycles after. The
 model of segment ownership shows that two cycles are not enough: the lanes then
 get a second ``pass_start`` while they are still loading. ``lane_busy`` rises by the same cycle and falls
-after the pass's last spectrum word has left the lane. ``lane_loaded`` pulses once
+by the second cycle after the pass's last spectrum word has left the lane,
+unless another pass is in flight. ``lane_loaded`` pulses once
 per pass, when the lane has received its 2,048th sample. From then on the lane
 no longer reads the segment. ``clamp_pulse`` pulses once for each clamped sample
 index.
@@ -619,10 +620,13 @@ with OKAY. Writes to STATUS and CLAMPS are ignored with OKAY.
      - a message is on its way to the core, see Settings crossing
    * - CORE_RESET
      - the core is in reset, as seen through a synchronizer in ``hclk``. It
-       follows ``rst_n`` two to five ``hclk`` cycles late at each edge.
+       changes at the second to fifth rising ``hclk`` edge after ``rst_n``
+       changes.
    * - ENGINE_IDLE
      - no pass is in flight anywhere in the engine (all ``lane_busy`` and
-       ``sum_busy`` are 0 and no pass start is under way)
+       ``sum_busy`` are 0 and no pass start is under way). Candidate words
+       already in the top's FIFO and output queue (up to six) do not hold it
+       at 0.
    * - ENABLE_APPLIED
      - the ENABLE value that the core applies
    * - SEGMENTS_DONE
@@ -635,7 +639,7 @@ ENGINE_IDLE, ENABLE_APPLIED, SEGMENTS_DONE and CLAMPS are copies of core state
 that a status handshake refreshes continuously. A value read is at most 16
 ``hclk`` cycles old. Either reset clears these copies, and they read 0 until the
 first update after both domains are out of reset, which arrives within 16
-``hclk`` cycles.
+``hclk`` cycles after the later of ``rst_n`` and ``hresetn`` rises.
 
 
 AHB-Lite transfers
@@ -690,7 +694,8 @@ with OKAY and takes effect. A write to
 APPLY or the twiddle window that is still waiting when CORE_RESET rises ends
 with ERROR. Reads, and writes to other offsets, never wait longer than their
 first data-phase cycle. A read returns the value of all writes that completed
-before its address phase.
+before or in the cycle of its address phase. A read returns STATUS and CLAMPS as
+they stand at the end of its first data-phase cycle.
 
 
 Settings crossing
@@ -703,7 +708,9 @@ twiddle word. The core applies a message whole, so a 40-bit coefficient written
 as two registers is not used half-written, and messages are applied in the
 order in which they were sent. A write to APPLY with bit 0 at 1 sends the set,
 and a write to TWD_HI sends a twiddle word. After a core reset the fabric sends
-the set by itself, as for APPLY, once both domains are out of reset. From the
+the set by itself, as for APPLY, once both domains are out of reset. It
+carries every register write completed before CORE_RESET reads 0. Later writes
+to the settings wait for BUSY as usual. From the
 end of a core reset until that set has been applied, STATUS never shows
 CORE_RESET and BUSY both at 0.
 
@@ -744,7 +751,7 @@ Resets.
    * - time series
      - ``ts_ready`` is 0
      - no effect
-     - after a core reset ``ts_ready`` rises no earlier than the third rising
+     - after a core reset ``ts_ready`` rises at the third or fourth rising
        ``clk`` edge after ``rst_n`` rises, and the first word taken is word 0 of
        segment 0
    * - candidates
@@ -765,11 +772,11 @@ Resets.
      - partitions leave reset one cycle after the top's core logic, and the top
        starts nothing while ``lane_ready`` is 0
 
-``ts_ready`` and ``cand_valid`` fall no later than the third rising ``clk`` edge
-after ``rst_n`` falls. A word taken before then is discarded with the rest of the
-core's state. In the fabric, ``hreadyout`` returns to 1 no later than the third
-rising ``hclk`` edge after ``hresetn`` falls, and a transfer in progress is
-abandoned.
+``ts_ready`` and ``cand_valid`` are 0 after the third rising ``clk`` edge after
+``rst_n`` falls. A time-series word taken at or before that edge is discarded
+with the rest of the core's state. In the fabric, ``hreadyout`` is 1 after the
+third rising ``hclk`` edge after ``hresetn`` falls, and a write whose data phase
+is under way may still take effect.
 
 After ``hresetn`` rises, the fabric's internal reset lasts two or three more
 ``hclk`` edges. A transfer whose address phase falls in that time is captured and
@@ -787,7 +794,10 @@ Software writes them again and sends them with APPLY.
 
 A message in flight when either reset hits is applied whole or not at all, never
 twice. Which of the two happens depends on the cycle. The reset clears BUSY, and
-software sends the message again after the reset.
+software sends the message again after the reset. The set sent after a core
+reset carries CTRL.ENABLE, so software keeps CTRL.ENABLE at 0 until the twiddle
+table is complete, and writes a lost twiddle word again only after it has
+stopped the engine.
 
 
 Where requests meet

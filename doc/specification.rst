@@ -187,7 +187,8 @@ Clocks and modes
      - 10.000 ns
      - 40 ps, 8 ps
 
-The two clocks are asynchronous. Everything runs on ``clk`` except ``ahb_regs``
+The two clocks are asynchronous. Both clocks run at their rated frequencies, in
+any phase. Other frequencies and ratios are not supported. Everything runs on ``clk`` except ``ahb_regs``
 and the fabric side of ``cfg_cdc``. The modes are functional (``scan_en`` = 0)
 and scan shift (``scan_en`` = 1). Timing is checked at SS (0.63 V, 100 C) and FF
 with 5% OCV, late and early, and TT is the typical corner. Full scan and clock
@@ -207,8 +208,9 @@ RTL (five flops in the netlist, where synthesis keeps a copy of the read pointer
 for the select). The next values of ``hreadyout`` and
 ``hresp`` are computed from the raw AHB-Lite pins, so that the slave can answer in
 the first data-phase cycle. ``scan_en`` goes through a buffer tree, unregistered,
-to all scan flops and clock gates, is timed in the shift mode and is held at 0 in
-the functional mode.
+to all scan flops and clock gates. It is held at 1 in the shift mode and at 0 in
+the functional mode, so sign-off does not time its tree. The clock-tree stage
+repairs its hold with it free.
 
 
 Resets
@@ -232,8 +234,8 @@ means the twiddle tables survive. When the reset ends the core asks for the
 settings again, and the fabric sends its whole register set, as for a write to
 APPLY, as soon as it is out of reset itself.
 
-A fabric reset alone returns the registers of ``ahb_regs`` to their reset values
-and drops a message that is in flight in ``cfg_cdc``. The engine keeps running on
+A fabric reset alone returns the registers of ``ahb_regs`` to their reset values,
+and a message in flight in ``cfg_cdc`` is applied whole or not at all. The engine keeps running on
 the settings it last applied.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for
@@ -790,23 +792,7 @@ full pass at the utilization of the plan, rounded up to the 1.728 x 2.16 µm gri
 of sites and rows. The top's bounding box follows from the partition outlines,
 the hub and the west strip. Later RTL changes need a reason from a report, a
 review or a failing test.
-Four such changes have been made, and the README lists them with their
-reasons. Two were for the sign-off's comparison of the netlist with the RTL;
-neither moves a port or changes the behaviour at the ports by a cycle. The
-third, for the four-state reset simulation, changes how the fabric slave ends
-a HOLD in reset: a transfer captured in reset is held while one of the last
-two address phases was accepted, so that from an unknown power-up state
-``hreadyout`` is 1 after the third rising ``hclk`` edge with ``hresetn`` low,
-as Santiam-ACS interface, section Resets at the ports, requires. It
-moves no port and changes no cycle from a known state. The fourth puts a
-two-entry output queue behind the candidate FIFO in place of the output
-register. In every routed top run from r06 to r13 the worst setup path of the
-top started at ``cand_ready`` and ended at the 64 load enables of that register,
-and the same cone held the shortest hold paths at FF. With the queue,
-``cand_ready`` reaches five flops. The words, their order and the last-word
-markers on ``cand_data`` are unchanged. The queue holds one word more than the
-register did, so under back-pressure a list leaves ``u_sum`` up to one cycle
-sooner and ``seg_done`` and the next segment's start may come earlier.
+The README's RTL freeze table lists every such change with its reason.
 
 .. list-table::
    :header-rows: 1
