@@ -92,8 +92,10 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Crossings between clk and hclk
 # The settings and status crossings hold their data stable from before the toggle is
-# launched until it has been acknowledged, and every control bit goes through a
-# synchronizer. A bound of one core period keeps the held data ahead of the toggle,
+# launched until it has been acknowledged or a reset has cleared the receiving side's
+# handshake, and every control bit goes through a synchronizer. A fabric reset changes
+# the settings' held data only once the fabric reset has come back from clk, after the
+# core's side is cleared. A bound of one core period keeps the held data ahead of the toggle,
 # which needs at least two periods of the receiving clock, and hold does not apply.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]

@@ -54,12 +54,12 @@ reason = "toggles of the settings and status handshakes, each through a two-flop
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs/held_*", "u_cdc/message_twiddle*", "u_cdc/status_hold*"]
-reason = "held data, stable from before its toggle is launched until the acknowledge returns, and taken only once the synchronized toggle has arrived"
+reason = "held data, stable from before its toggle is launched until the acknowledge returns or a reset has cleared the receiving side, and taken only once the synchronized toggle has arrived; a fabric reset changes the settings held data only after the fabric reset has come back from clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resets/u_core_reset_sync/rst_n*", "u_resets/u_fabric_reset_sync/rst_n*"]
-reason = "each domain's reset is synchronized into the other domain to clear the handshake state there"
+from = ["u_resets/u_core_reset_sync/rst_n*", "u_resets/u_fabric_reset_sync/rst_n*", "u_resets/u_fabric_reset_to_clk/q*"]
+reason = "each domain's reset is synchronized into the other domain to clear the handshake state there, and the fabric reset as seen in clk is synchronized back into hclk to release the reset of the held data"
 
 # Asynchronous resets
 [[crossing]]
