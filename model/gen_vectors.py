@@ -92,6 +92,11 @@ def trial_grid(first):
 
 ENABLE_AND_APPLY = [(model.CTRL, 1), (model.APPLY, 1)]
 
+# Twiddle word of the staging-register cases, and the TWD_LO value that a fabric
+# reset must clear
+STAGED_WORD = 6
+STAGED_LOW = 0x12345678
+
 
 # Case writers
 
@@ -180,6 +185,15 @@ def write_sum(directory, spectra, tags, settings_list, description):
         f"{line_range(3, 2 + count)}: candidate words of each segment",
         "The settings of a segment are loaded into copy (segment number bit 0) before its first spectrum."])
     return per_segment
+
+
+def distinct_lists(lists):
+    """A test that judges an outcome by its candidate list needs every outcome to give its own list."""
+    names = list(lists)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if lists[first] == lists[second]:
+                raise ValueError(f"{first} and {second} give the same candidate list")
 
 
 def lane_spectra(samples, settings_starts, settings_steps, passes, segment, table):
@@ -293,6 +307,40 @@ def generate(cases):
         ["Lanes at a = -5.10, -4.03, +4.07 and +5.17 times 2^-10, out of range, 1 segment of 1 pass,",
          "thresholds 0: lanes 0 and 1 sweep the segment at its start and lanes 2 and 3 at its end"],
         table)
+
+    # The thresholds-0 segment again, with twiddle word STAGED_WORD written first,
+    # and under a second settings set. In top_twiddle_staging TWD_HI comes alone,
+    # so the word takes the reset value 0 of the TWD_LO staging register as its low
+    # half, and in top_twiddle_word TWD_LO is STAGED_LOW. The reset tests tell
+    # these outcomes apart by the list alone.
+    rng = np.random.default_rng(1002)
+    samples = clip_samples(noise(rng))
+    starts, steps = trial_grid(-2 * TRIAL_STEP)
+    writes = settings_writes(1, (0, 0, 0), HARMONIC_SCALES, starts, steps) + ENABLE_AND_APPLY
+    lists = {"top_thresh_zero": summary["top_thresh_zero"].candidates}
+    high = model.twiddle_words(table)[STAGED_WORD] >> 32
+    staged_low = (model.TWIDDLE_BASE + 8 * STAGED_WORD, STAGED_LOW)
+    staged_high = (model.TWIDDLE_BASE + 8 * STAGED_WORD + 4, high)
+    staged_cases = [
+        ("top_twiddle_staging", [staged_high],
+         [f"The thresholds-0 case with TWD_HI of word {STAGED_WORD} written alone first, so the word",
+          "takes the staging register's reset value 0 as its low half"]),
+        ("top_twiddle_word", [staged_low, staged_high],
+         [f"The thresholds-0 case with word {STAGED_WORD} written first as TWD_LO and TWD_HI"]),
+    ]
+    for name, twiddle_writes, description in staged_cases:
+        summary[name] = write_top(cases / name, [samples], twiddle_writes + writes, [], description, table)
+        lists[name] = summary[name].candidates
+
+    starts, steps = trial_grid(3 * TRIAL_STEP)
+    second = settings_writes(1, (0, 0, 0), (0xC0, 0x80, 0x40), starts, steps) + ENABLE_AND_APPLY
+    summary["top_second_set"] = write_top(
+        cases / "top_second_set", [samples], second, [],
+        ["The thresholds-0 segment under a second settings set: trials from +3 steps, SCALE1 0xC0"], table)
+    lists["top_second_set"] = summary["top_second_set"].candidates
+    lists["reset values with ENABLE"] = model.run_engine(
+        model.samples_to_words(samples), ENABLE_AND_APPLY, [], table).candidates
+    distinct_lists(lists)
 
     # Lanes
     lane_cases = []
