@@ -324,6 +324,23 @@ module accel_top_tb;
   int ts_gap_left = 0;
   bit ts_holding = 1'b0;
 
+  // Word ts_follow_word comes after one cycle without a word, and then only in
+  // cycles that follow a cycle with ts_ready high. It is withdrawn otherwise.
+  int ts_follow_word = -1;
+  bit ts_follow_idle = 1'b0;
+  longint ts_follow_idle_cycle = -1;
+
+  // ts_ready and ts_valid of the cycle before, and a trace of both from the
+  // cycle without a word on
+  logic ts_ready_before = 1'b0;
+  logic ts_valid_before = 1'b0;
+  bit ts_ready_watch = 1'b0;
+  int ts_ready_drops = 0;
+  longint ts_ready_first_drop = -1;
+  longint ts_taken_cycles [$];
+  logic ts_trace_ready [$];
+  logic ts_trace_valid [$];
+
   int ready_mode = READY_ALWAYS;
   int ready_percent = 50;
   bit cand_enable = 1'b0;
@@ -542,6 +559,12 @@ module accel_top_tb;
       ts_index = 0;
       ts_holding = 1'b0;
       offer = 1'b0;
+    end else if (ts_index == ts_follow_word) begin
+      offer = ts_follow_idle && ts_ready_before === 1'b1;
+      if (!ts_follow_idle) begin
+        ts_follow_idle = 1'b1;
+        ts_follow_idle_cycle = cycle;
+      end
     end else if (ts_holding) begin
       offer = 1'b1;
     end else if (!ts_enable || ts_index >= ts_limit) begin
@@ -555,6 +578,7 @@ module accel_top_tb;
 
     ts_valid = offer;
     ts_data = offer ? ts_word(ts_index) : {$urandom, $urandom};
+    watch_ts_ready(offer);
     ts_holding = 1'b0;
     if (offer) begin
       if (ts_ready === 1'b1) begin
@@ -569,6 +593,29 @@ module accel_top_tb;
         ts_holding = 1'b1;
       end
     end
+  endfunction
+
+  // A cycle with ts_ready high and no word must leave ts_ready high, because
+  // only a word taken can move the next word into a held half. Such drops are
+  // counted while watched.
+  function automatic void watch_ts_ready(logic offer);
+    if (ts_ready_watch && rst_n && core_high_cycles > 3) begin
+      if (ts_ready_before === 1'b1 && ts_valid_before !== 1'b1 && ts_ready !== 1'b1) begin
+        if (ts_ready_drops == 0) begin
+          ts_ready_first_drop = cycle;
+        end
+        ts_ready_drops++;
+      end
+      if (offer && ts_ready === 1'b1) begin
+        ts_taken_cycles.push_back(cycle);
+      end
+      if (ts_follow_idle_cycle >= 0 && ts_trace_ready.size() < 16) begin
+        ts_trace_ready.push_back(ts_ready);
+        ts_trace_valid.push_back(offer);
+      end
+    end
+    ts_ready_before = ts_ready;
+    ts_valid_before = offer;
   endfunction
 
   // Inputs change and outputs are read on the falling edge, so a handshake
@@ -2514,6 +2561,175 @@ module accel_top_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // reference lists of the reset tests, all of the thresholds-0 segment
+
+  logic [63:0] list_first [$];
+  logic [63:0] list_second [$];
+  logic [63:0] list_twiddle [$];
+
+  function automatic void copy_case_list(output logic [63:0] list [$]);
+    list.delete();
+    for (int i = 0; i < case_cand_count; i++) begin
+      list.push_back(case_cand[i]);
+    end
+  endfunction
+
+  function automatic bit same_list(logic [63:0] seen [$], logic [63:0] reference [$], int segment);
+    logic [63:0] word;
+    if (seen.size() != reference.size()) begin
+      return 1'b0;
+    end
+    foreach (reference[i]) begin
+      word = reference[i];
+      word[62:48] = 15'(segment);
+      if (seen[i] !== word) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // TWD_LO staging register over a fabric reset
+
+  // top_twiddle_staging starts with TWD_HI of one word alone, so its list is
+  // the one of that word with the staging register's reset value 0 as its low
+  // half. The TWD_LO written before the reset is the low half of that word in
+  // top_twiddle_word, whose list differs, so a staging register kept over the
+  // reset shows in the list.
+  task automatic test_twiddle_staging();
+    logic [11:0] high_offset;
+    logic [31:0] staged;
+    logic [63:0] seen [$];
+    int seen_from;
+    int word;
+
+    load_case("twiddle_word");
+    copy_case_list(list_twiddle);
+    staged = case_regs[0][31:0];
+    high_offset = case_regs[1][43:32];
+    load_case("twiddle_staging");
+    if (case_regs[0][43:32] != high_offset || high_offset[11] != 1'b1 || high_offset[2:0] != 3'd4) begin
+      fail_now("top_twiddle_staging does not start with the TWD_HI write of top_twiddle_word");
+    end
+    word = int'(high_offset[10:3]);
+
+    cand_enable = 1'b1;
+    reset_both();
+    write_twiddle_table(1'b0);
+    wait_not_busy(1'b0);
+    wait_engine_settled();
+    write_okay(REG_TWIDDLE + 12'(8 * ((word + 37) % TWIDDLE_WORDS)), staged, "TWD_LO before the fabric reset");
+
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    wait_fabric_pin_low();
+    wait_fabric_reset_over();
+    wait_status((1 << STATUS_BUSY) | (1 << STATUS_CORE_RESET), 32'h0, 200, "twiddle_staging, fabric side out of reset");
+    $display("twiddle_staging: TWD_LO %08h before the fabric reset, then TWD_HI of word %0d alone", staged, word);
+
+    seen_from = cand_seen.size();
+    write_case_regs();
+    expect_segments(0, 1, 1'b0);
+    start_stream(1, 100);
+    finish_segments(1, 1, 0, "twiddle_staging, TWD_HI alone after a fabric reset");
+    seen.delete();
+    for (int i = seen_from; i < cand_seen.size(); i++) begin
+      seen.push_back(cand_seen[i]);
+    end
+    if (same_list(seen, list_twiddle, 0)) begin
+      $display("twiddle_staging: the list is top_twiddle_word's, so word %0d took TWD_LO %08h from before the reset",
+               word, staged);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ts_ready over a cycle without a word
+
+  // With the engine stopped, words 0 to 510 come back to back, so half 0
+  // holds segment 0 and word 511 goes to half 1. A cycle without a word
+  // follows, and then a source that offers word 511 only in a cycle after one
+  // with ts_ready high. ts_ready must stay high over the empty cycle, take
+  // word 511 at its first offer and fall right after it, because word 512
+  // goes to the held half 0. Once enabled, the workload's lists follow.
+  task automatic test_ts_ready_idle();
+    int first_offer;
+    int taken_at;
+    string ready_trace;
+    string valid_trace;
+    longint start;
+
+    bring_up("workload");
+    set_enable(1'b0);
+    wait_engine_settled();
+
+    ts_taken_cycles.delete();
+    ts_trace_ready.delete();
+    ts_trace_valid.delete();
+    ts_follow_idle = 1'b0;
+    ts_follow_idle_cycle = -1;
+    ts_follow_word = 2 * SEGMENT_WORDS - 1;
+    ts_ready_drops = 0;
+    ts_ready_first_drop = -1;
+    ts_ready_watch = 1'b1;
+    expect_segments(0, case_segments, 1'b0);
+    start_stream(case_segments, 100);
+
+    start = cycle;
+    while (ts_trace_ready.size() < 16) begin
+      if (cycle - start > 5000) begin
+        fail_now($sformatf("ts_ready_idle: the cycle without a word never came (word %0d)", ts_index));
+      end
+      @(negedge clk);
+    end
+    check(ts_taken_cycles.size() >= 2 * SEGMENT_WORDS - 1 &&
+          ts_taken_cycles[2 * SEGMENT_WORDS - 2] - ts_taken_cycles[0] == 2 * SEGMENT_WORDS - 2,
+          $sformatf("ts_ready_idle: words 0 to 510 are taken back to back, seen %0d words", ts_taken_cycles.size()));
+
+    ready_trace = "";
+    valid_trace = "";
+    first_offer = -1;
+    taken_at = -1;
+    foreach (ts_trace_ready[i]) begin
+      ready_trace = {ready_trace, $sformatf(" %0b", ts_trace_ready[i])};
+      valid_trace = {valid_trace, $sformatf(" %0b", ts_trace_valid[i])};
+      if (first_offer < 0 && ts_trace_valid[i] === 1'b1) begin
+        first_offer = i;
+      end
+      if (taken_at < 0 && ts_trace_valid[i] === 1'b1 && ts_trace_ready[i] === 1'b1) begin
+        taken_at = i;
+      end
+    end
+    $display("ts_ready_idle: from the cycle without a word (clk cycle %0d), ts_ready%s", ts_follow_idle_cycle, ready_trace);
+    $display("ts_ready_idle: from the cycle without a word (clk cycle %0d), ts_valid%s", ts_follow_idle_cycle, valid_trace);
+    check(ts_trace_valid[0] === 1'b0 && ts_trace_ready[0] === 1'b1,
+          "ts_ready_idle: ts_ready is high in the cycle without a word");
+    check(ts_trace_ready[1] === 1'b1, "ts_ready_idle: ts_ready stays high in the cycle after the one without a word");
+    check(first_offer == 1, $sformatf("ts_ready_idle: word 511 is offered right after the cycle without a word, seen in cycle %0d",
+                                      first_offer));
+    check(taken_at == first_offer && first_offer > 0,
+          $sformatf("ts_ready_idle: word 511 is taken in the first cycle it is offered (cycle %0d after the empty one), seen in cycle %0d",
+                    first_offer, taken_at));
+    if (taken_at > 0) begin
+      for (int i = taken_at + 1; i < ts_trace_ready.size(); i++) begin
+        check(ts_trace_ready[i] === 1'b0,
+              $sformatf("ts_ready_idle: ts_ready is low in cycle %0d after the empty one, since word 512 goes to the held half 0",
+                        i));
+      end
+    end
+
+    wait_clk(500);
+    check(ts_index == 2 * SEGMENT_WORDS, $sformatf("ts_ready_idle: with the engine stopped 512 words are taken, seen %0d",
+                                                   ts_index));
+    check(ts_ready === 1'b0, "ts_ready_idle: ts_ready stays low while both halves hold a segment");
+    ts_follow_word = -1;
+    set_enable(1'b1);
+    finish_segments(case_segments, case_total_passes(), case_clamps, "ts_ready_idle");
+    ts_ready_watch = 1'b0;
+    check(ts_ready_drops == 0, $sformatf("ts_ready_idle: ts_ready never falls after a cycle with ts_ready high and no word, seen %0d times from clk cycle %0d",
+                                         ts_ready_drops, ts_ready_first_drop));
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -2544,7 +2760,12 @@ module accel_top_tb;
       "workload": test_workload();
       "ahb": test_ahb();
       "cand_backpressure": test_cand_backpressure();
-      "ts_gaps": test_ts_gaps();
+      "ts_gaps": begin
+        test_ts_gaps();
+        quiet_ports();
+        test_ts_ready_idle();
+      end
+      "ts_ready_idle": test_ts_ready_idle();
       "one_bank": test_one_bank();
       "resets": begin
         test_resets();
@@ -2561,7 +2782,12 @@ module accel_top_tb;
       end
       "passes_rewrite": run_updates_case("passes_rewrite", 1'b1);
       "settings_segment": run_updates_case("settings_segment", 1'b0);
-      "twiddle_guard": test_twiddle_guard();
+      "twiddle_guard": begin
+        test_twiddle_guard();
+        quiet_ports();
+        test_twiddle_staging();
+      end
+      "twiddle_staging": test_twiddle_staging();
       "cand_ready": test_cand_ready();
       "cand_stall": test_cand_stall();
       default: fail_now({"unknown test '", test_name, "'"});
