@@ -287,7 +287,7 @@ early: place-accel_lane synth-accel_sum synth-$(TOP)
 	signoff run signoff/accel_sum.toml --early $(BUILD)/accel_sum/1_synth.v -j $(SIGNOFF_JOBS)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_JOBS)
 
-ci: test-model check-vectors bench mutants ci-place early
+ci: test-model check-vectors bench crossing-sim mutants ci-place early
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS=accel_lane
 
 # Layout of every level to GDS
@@ -359,6 +359,9 @@ signoff: handoff $(foreach level,$(LEVELS),signoff-$(level))
 # Scan shift and four-state reset simulations, and the project's own checks of the
 # final design
 include mk/scan.mk mk/checks.mk
+
+# Settings crossing under fabric resets, with synchronizers that resolve late
+include mk/crossing.mk
 
 # Partition budgets, clock arrivals and flat paths for the hand-off, and its manifest
 include mk/handoff.mk

@@ -2730,6 +2730,309 @@ module accel_top_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // settings crossing under a fabric reset
+
+  // The sweep is meant for make crossing-sim, which builds the bench with
+  // tb/models/sync_2ff.sv, whose +late_sync instances take every change of
+  // their input one edge late. A fabric reset falls 0 to 11 hclk cycles after
+  // the address phase of an APPLY or a TWD_HI write, at four phases of hclk
+  // against clk. The list of the next segment must then be the one of the new
+  // message or of the state before it.
+  localparam int CROSSING_OFFSETS = 12;
+  localparam int CROSSING_PHASES = 4;
+
+  // outcomes
+  localparam int OUTCOME_NEW = 0;
+  localparam int OUTCOME_LAST = 1;
+  localparam int OUTCOME_OTHER = 2;
+  localparam int OUTCOME_STOPPED = 3;
+
+  logic [43:0] regs_first [$];
+  logic [43:0] regs_second [$];
+  logic [11:0] staged_offset = '0;
+  logic [31:0] staged_low = '0;
+  logic [31:0] staged_high = '0;
+  logic [31:0] standard_low = '0;
+  int crossing_segment = 0;
+  int settings_outcomes [CROSSING_OFFSETS][4];
+  int twiddle_outcomes [CROSSING_OFFSETS][4];
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // Time from the next rising hclk edge to the first rising clk edge after
+  // it, from just above 0 to one clk period. Called on a falling hclk edge.
+  function automatic real hclk_phase_ns();
+    real edge_time;
+    real since_rise;
+    edge_time = $realtime + hclk_period_ns / 2.0;
+    since_rise = edge_time - clk_rise_time;
+    since_rise = since_rise - period_ns * $floor(since_rise / period_ns);
+    return period_ns - since_rise;
+  endfunction
+
+  task automatic wait_hclk_phase(int bin);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+      if (waited > 2000) begin
+        fail_now($sformatf("crossing: hclk never reached phase bin %0d", bin));
+      end
+    end while (int'($floor(hclk_phase_ns() / period_ns * CROSSING_PHASES)) % CROSSING_PHASES != bin);
+  endtask
+
+  function automatic void copy_case_regs(output logic [43:0] regs [$]);
+    regs.delete();
+    for (int i = 0; i < case_reg_count; i++) begin
+      regs.push_back(case_regs[i]);
+    end
+  endfunction
+
+  task automatic write_set(logic [43:0] regs [$], bit with_apply, string what);
+    int index;
+    int first;
+    first = ahb_log.size();
+    index = first;
+    foreach (regs[i]) begin
+      if (with_apply || i + 1 < regs.size()) begin
+        index = ahb_queue(1'b1, regs[i][43:32], regs[i][31:0]);
+      end
+    end
+    ahb_wait(index);
+    for (int i = first; i <= index; i++) begin
+      expect_okay_write(ahb_log[i], what);
+    end
+  endtask
+
+  // One more copy of the thresholds-0 segment, and the list it sends
+  task automatic crossing_list(output logic [63:0] seen [$], output int segment, output bit complete);
+    int from;
+    int marks;
+    longint start;
+    from = cand_seen.size();
+    marks = cand_last_marks;
+    segment = crossing_segment;
+    crossing_segment++;
+    ts_limit = crossing_segment * SEGMENT_WORDS;
+    start = cycle;
+    while (cand_last_marks == marks && cycle - start < 30000) begin
+      @(negedge clk);
+    end
+    complete = (cand_last_marks > marks);
+    if (complete) begin
+      wait_segments_done(crossing_segment, 20000);
+    end
+    seen.delete();
+    for (int i = from; i < cand_seen.size(); i++) begin
+      seen.push_back(cand_seen[i]);
+    end
+  endtask
+
+  // The fabric reset falls offset hclk cycles after the address phase of
+  // transfer index. Returns the phase of the hclk edge that first samples it.
+  task automatic fabric_reset_after(int index, int offset, output real phase);
+    while (ahb_log[index].start_hcycle == 0) begin
+      @(negedge hclk);
+    end
+    repeat (offset) @(negedge hclk);
+    fabric_reset_left = FABRIC_RESET_CYCLES;
+    wait_fabric_pin_low();
+    phase = hclk_phase_ns();
+    wait_fabric_reset_over();
+    ahb_wait(index);
+  endtask
+
+  // After the reset STATUS reads 0 until its first update, so ENABLE_APPLIED
+  // is judged on the reads of the next 40 hclk cycles.
+  task automatic enable_after_reset(string what, output bit enabled);
+    logic [31:0] status;
+    longint start;
+    wait_status((1 << STATUS_BUSY) | (1 << STATUS_CORE_RESET), 32'h0, 1000, what);
+    start = hcycle;
+    do begin
+      read_status(status);
+    end while (!status[STATUS_ENABLE_APPLIED] && hcycle - start < 40);
+    enabled = status[STATUS_ENABLE_APPLIED];
+    check(enabled, $sformatf("%s: ENABLE_APPLIED is 1 after the reset, as in the set before and the one sent, seen STATUS %08h",
+                             what, status));
+  endtask
+
+  function automatic int judge_list(logic [63:0] seen [$], int segment, bit complete, logic [63:0] new_list [$],
+                                    logic [63:0] last_list [$], string what);
+    if (complete && same_list(seen, new_list, segment)) begin
+      return OUTCOME_NEW;
+    end
+    if (complete && same_list(seen, last_list, segment)) begin
+      return OUTCOME_LAST;
+    end
+    check(1'b0, $sformatf("%s: segment %0d sends the list of the message or of the state before it, seen %0d words%s",
+                          what, segment, seen.size(), (seen.size() > 0) ? {", first ", describe(seen[0])} : ""));
+    return OUTCOME_OTHER;
+  endfunction
+
+  // Sends the set not applied, with the fabric reset against its APPLY
+  task automatic crossing_settings_trial(int offset, int bin, inout int applied);
+    logic [43:0] regs [$];
+    logic [63:0] seen [$];
+    int index;
+    int segment;
+    int outcome;
+    bit enabled;
+    bit complete;
+    real phase;
+    string what;
+
+    regs = (applied == 0) ? regs_second : regs_first;
+    write_set(regs, 1'b0, "crossing, settings before the APPLY");
+    wait_hclk_phase(bin);
+    index = ahb_queue(1'b1, REG_APPLY, 32'd1);
+    fabric_reset_after(index, offset, phase);
+    what = $sformatf("crossing, settings, fabric reset %0d hclk cycles after the APPLY, phase %.3f ns", offset, phase);
+
+    enable_after_reset(what, enabled);
+    if (!enabled) begin
+      settings_outcomes[offset][OUTCOME_STOPPED]++;
+      write_set(regs_first, 1'b1, "crossing, first set again");
+      wait_not_busy(1'b1);
+      applied = 0;
+      return;
+    end
+    crossing_list(seen, segment, complete);
+    outcome = judge_list(seen, segment, complete, (applied == 0) ? list_second : list_first,
+                         (applied == 0) ? list_first : list_second, what);
+    settings_outcomes[offset][outcome]++;
+    if (outcome == OUTCOME_NEW) begin
+      applied = 1 - applied;
+    end else if (outcome == OUTCOME_OTHER) begin
+      write_set(regs_first, 1'b1, "crossing, first set again");
+      wait_not_busy(1'b1);
+      applied = 0;
+    end
+  endtask
+
+  // Sends the staged word or the standard one, whichever the table does not
+  // hold, with the fabric reset against its TWD_HI. The first set then runs
+  // a segment over the table as it stands.
+  task automatic crossing_twiddle_trial(int offset, int bin, inout bit staged);
+    logic [63:0] seen [$];
+    int index;
+    int segment;
+    int outcome;
+    bit complete;
+    real phase;
+    string what;
+
+    write_okay(staged_offset, staged ? standard_low : staged_low, "crossing, TWD_LO before the TWD_HI");
+    wait_hclk_phase(bin);
+    index = ahb_queue(1'b1, staged_offset + 12'd4, staged_high);
+    fabric_reset_after(index, offset, phase);
+    what = $sformatf("crossing, twiddle word, fabric reset %0d hclk cycles after the TWD_HI, phase %.3f ns", offset, phase);
+    wait_status((1 << STATUS_BUSY) | (1 << STATUS_CORE_RESET), 32'h0, 1000, what);
+
+    write_set(regs_first, 1'b1, "crossing, first set after the twiddle word");
+    wait_not_busy(1'b1);
+    crossing_list(seen, segment, complete);
+    outcome = judge_list(seen, segment, complete, staged ? list_first : list_twiddle,
+                         staged ? list_twiddle : list_first, what);
+    twiddle_outcomes[offset][outcome]++;
+    if (outcome == OUTCOME_NEW) begin
+      staged = !staged;
+    end
+    if (outcome == OUTCOME_OTHER) begin
+      write_okay(staged_offset, standard_low, "crossing, standard TWD_LO again");
+      write_okay(staged_offset + 12'd4, staged_high, "crossing, standard TWD_HI again");
+      staged = 1'b0;
+    end
+    set_enable(1'b0);
+    wait_engine_settled();
+  endtask
+
+  task automatic report_outcomes(string kind, int outcomes [CROSSING_OFFSETS][4]);
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
+      $display("crossing: %s, fabric reset %2d hclk cycles after: new %0d, last %0d, other %0d, engine stopped %0d",
+               kind, offset, outcomes[offset][OUTCOME_NEW], outcomes[offset][OUTCOME_LAST],
+               outcomes[offset][OUTCOME_OTHER], outcomes[offset][OUTCOME_STOPPED]);
+    end
+  endtask
+
+  task automatic test_crossing();
+    logic [63:0] seen [$];
+    string late;
+    int applied;
+    int segment;
+    bit complete;
+    bit staged;
+
+    watchdog_cycles = 4000000;
+    if ($value$plusargs("late_sync=%s", late)) begin
+      $display("crossing: +late_sync=%s", late);
+    end else begin
+      $display("crossing: no +late_sync");
+    end
+
+    load_case("second_set");
+    copy_case_list(list_second);
+    copy_case_regs(regs_second);
+    load_case("twiddle_word");
+    copy_case_list(list_twiddle);
+    staged_offset = case_regs[0][43:32];
+    staged_low = case_regs[0][31:0];
+    staged_high = case_regs[1][31:0];
+    load_case("thresh_zero");
+    copy_case_list(list_first);
+    copy_case_regs(regs_first);
+    standard_low = twiddle_table[staged_offset[10:3]][31:0];
+    if (staged_offset[11] != 1'b1 || staged_offset[2:0] != 3'd0 || twiddle_table[staged_offset[10:3]][63:32] != staged_high ||
+        regs_first[regs_first.size() - 1][43:32] != REG_APPLY || regs_second[regs_second.size() - 1][43:32] != REG_APPLY) begin
+      fail_now("crossing: the cases do not have the expected layout");
+    end
+
+    cand_enable = 1'b1;
+    cand_compare = 1'b0;
+    reset_both();
+    write_twiddle_table(1'b0);
+    ts_source_words = SEGMENT_WORDS;
+    ts_offset = 0;
+    ts_valid_percent = 100;
+    ts_limit = 0;
+    ts_enable = 1'b1;
+    crossing_segment = 0;
+
+    // both sets once without a reset
+    write_set(regs_first, 1'b1, "crossing, first set");
+    wait_not_busy(1'b1);
+    crossing_list(seen, segment, complete);
+    check(complete && same_list(seen, list_first, segment), "crossing: the first set sends its list");
+    write_set(regs_second, 1'b1, "crossing, second set");
+    wait_not_busy(1'b1);
+    crossing_list(seen, segment, complete);
+    check(complete && same_list(seen, list_second, segment), "crossing: the second set sends its list");
+    applied = 1;
+
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
+      for (int bin = 0; bin < CROSSING_PHASES; bin++) begin
+        crossing_settings_trial(offset, bin, applied);
+      end
+    end
+
+    set_enable(1'b0);
+    wait_engine_settled();
+    staged = 1'b0;
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
+      for (int bin = 0; bin < CROSSING_PHASES; bin++) begin
+        crossing_twiddle_trial(offset, bin, staged);
+      end
+    end
+
+    report_outcomes("settings", settings_outcomes);
+    report_outcomes("twiddle word", twiddle_outcomes);
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -2790,6 +3093,7 @@ module accel_top_tb;
       "twiddle_staging": test_twiddle_staging();
       "cand_ready": test_cand_ready();
       "cand_stall": test_cand_stall();
+      "crossing": test_crossing();
       default: fail_now({"unknown test '", test_name, "'"});
     endcase
     report_end();
