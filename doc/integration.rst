@@ -247,13 +247,14 @@ every input like a ``BUFx4_ASAP7_75t_L`` and loads every output with 10 fF.
    :end-before: .. end top-budgets
 
 Every top input is registered next to its pin and every output comes from a
-register, with three exceptions. ``cand_ready`` goes unregistered to the
+register, with the following exceptions. ``cand_ready`` goes unregistered to the
 candidate queue's read pointer, its two full flags and ``cand_valid``, and
 ``cand_data`` is the queue entry that the pointer selects, since a registered
 ready would send a word twice or drop one. The next ``hreadyout`` and ``hresp`` are computed from
 the raw AHB-Lite pins, so that the slave answers in the first data-phase
-cycle. ``scan_en`` goes through an unregistered buffer tree to every scan flop
-and clock gate, and is held at 1 in the shift mode and at 0 in the functional
+cycle. ``ts_valid`` also selects the next value of the ``ts_ready`` register.
+``scan_en`` goes through an unregistered buffer tree to every scan flop and
+clock gate, and is held at 1 in the shift mode and at 0 in the functional
 mode, so sign-off does not time its tree.
 
 The reference edge lies at the mean insertion of the port registers, measured

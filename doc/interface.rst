@@ -141,7 +141,8 @@ Ports of accel_top
      - scan chain outputs, stitched by the flow
 
 Apart from ``cand_ready``, ``scan_en`` and the scan chains, all inputs are
-registered next to their pins. All outputs come from registers, except
+registered next to their pins. ``ts_valid`` also selects the next value of the
+``ts_ready`` register. All outputs come from registers, except
 ``cand_data``, which a registered pointer selects from two registered entries.
 
 
@@ -715,7 +716,9 @@ end of a core reset until that set has been applied, STATUS never shows
 CORE_RESET and BUSY both at 0.
 
 STATUS.BUSY is 1 from the write that sends a message until the core has applied
-it and a status update taken after that has reached STATUS. STATUS read with
+it and a status update taken after that has reached STATUS. After a fabric
+reset it is also 1 until the core has seen the reset end, at most until the
+seventh rising ``hclk`` edge after ``hresetn`` rises. STATUS read with
 BUSY at 0 thus reflects all messages sent before, and this is what the twiddle
 check relies on. Status travels back by a second toggle handshake that repeats
 continuously.

@@ -24,12 +24,12 @@ reports an error or runs for more than five minutes. It is not part of CI.
    * - ``gather.m``
      - 781,491
      - 13,866,875
-     - 91 s
+     - 106 s
      - no error
    * - ``segments.m``
-     - 336,453
-     - 2,623,801
-     - 49 s
+     - 281,720
+     - 2,912,440
+     - 58 s
      - no error, liveness holds
 
 Times are wall-clock with two threads on a shared machine, rumur 2025.02.02.
@@ -131,6 +131,7 @@ from the one two later that shares its half and its copy.
    * - ingest
      - Ingest writes only a free half or the one it is filling, and never a
        half for which a ``pass_start`` is in flight or a lane is loading.
+       ``ts_ready`` falls only in a cycle in which a word is taken.
    * - lane reads
      - A lane reads only a half that is being searched, and every word it
        reads belongs to the segment in its tag. A first pass starts only on a
@@ -159,9 +160,10 @@ What we had to decide:
   we read "the two cycles after it drives ``pass_start``" in the interface
   specification, section Pass control. Two cycles in all are not enough (row 1
   below).
-* ``ts_ready`` for the next cycle is computed as if the word offered in the
-  current cycle is taken, because the top learns of that word only from its
-  input register.
+* The source offers a word or none in any cycle, whatever ``ts_ready`` is.
+  ``ts_ready`` for the next cycle counts the word offered in the current cycle
+  if it is taken, because the top learns of that word only from its input
+  register.
 * A half is free, filling, stored or searched. A first pass needs a stored
   half, and the half stays searched until it is released, so a half still
   waiting for its last ``lane_loaded`` pulses is never mistaken for the next
@@ -259,9 +261,20 @@ cover. The step count is the length of the trace from reset.
      - credit returned when a request enters the buffer
      - The credits of a lane no longer add up to 4 (3 steps).
      - As row 9, checking that no request is lost.
+   * - 11
+     - ``ts_ready`` computed as if a word were taken in every cycle with
+       ``ts_ready`` at 1
+     - After the last word of a segment one cycle passes without a word,
+       and ``ts_ready`` falls although the next word goes to the half being
+       filled (5 steps).
+     - 511 words back to back with ENABLE = 0, one cycle without a word, then
+       a source that offers a word only after a cycle with ``ts_ready`` at 1.
+       ``ts_ready`` must stay 1, word 511 must be taken when first offered,
+       and the lists after ENABLE must match the model.
 
-The bench cases above are what the counterexamples ask for. Rows 1, 2, 5, 8 and
-9 correspond to runs of the top-level testbench (``workload``, ``ts_gaps``,
-``settings_updates``, ``one_bank``). Whether each run reproduces its row's exact
+The bench cases above are what the counterexamples ask for. Rows 1, 2, 5, 8, 9
+and 11 correspond to runs of the top-level testbench (``workload``, ``ts_gaps``,
+``settings_updates``, ``one_bank``; row 11 is the ``ts_ready_idle`` test in the
+``ts_gaps`` run). Whether each run reproduces its row's exact
 condition, such as ``ts_valid`` held high from reset with ENABLE at 0, has not
 been checked row by row yet.

@@ -198,7 +198,7 @@ The top's port budgets are 350 ps for the time series, 500 ps for the candidates
 and 900 ps for AHB-Lite, in and out, and 20% of the shift period for the scan
 ports. A budget counts from the mean clock arrival at the port registers, and
 all minimum input delays are 0 ns. Top inputs are registered next to their
-pins and outputs come from registers, with three exceptions. ``cand_data`` is
+pins and outputs come from registers, with the following exceptions. ``cand_data`` is
 selected from the two entries of the candidate output queue by its read pointer,
 and ``cand_ready`` goes unregistered to that pointer, the two entries' full flags
 and the ``cand_valid`` register, because a registered ready would send a word twice
@@ -207,7 +207,9 @@ state only, so ``cand_ready`` reaches no load enable and four registers of the
 RTL (five flops in the netlist, where synthesis keeps a copy of the read pointer
 for the select). The next values of ``hreadyout`` and
 ``hresp`` are computed from the raw AHB-Lite pins, so that the slave can answer in
-the first data-phase cycle. ``scan_en`` goes through a buffer tree, unregistered,
+the first data-phase cycle. ``ts_valid`` also selects the next value of the
+``ts_ready`` register, so that a cycle without a word leaves ``ts_ready`` as it
+is. ``scan_en`` goes through a buffer tree, unregistered,
 to all scan flops and clock gates. It is held at 1 in the shift mode and at 0 in
 the functional mode, so sign-off does not time its tree. The clock-tree stage
 repairs its hold with it free.
@@ -236,7 +238,15 @@ APPLY, as soon as it is out of reset itself.
 
 A fabric reset alone returns the registers of ``ahb_regs`` to their reset values,
 and a message in flight in ``cfg_cdc`` is applied whole or not at all. The engine keeps running on
-the settings it last applied.
+the settings it last applied. The registers that the crossing holds for the
+core (CTRL, PASSES, the scales and thresholds, A0, STEP and the twiddle
+registers) take their reset values only once the fabric reset has reached
+``clk`` and come back to ``hclk`` through a second two-flop synchronizer,
+because until the core's side of the handshake is cleared the core may still
+apply a message sent just before the reset. That is at most the fifth rising
+``hclk`` edge after the internal fabric reset falls, inside the minimum length
+below. For the same reason BUSY reads 1 after a fabric reset until the core
+has seen the reset end.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for
 ``hresetn``, 16 ns in both cases. Inside its domain a reset needs only one

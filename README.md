@@ -224,12 +224,13 @@ specification (section Floorplan): `accel_lane` 89.856 x 174.96 um,
 `accel_sum` 146.88 x 144.72 um, and the top's bounding box of 400.896 x
 423.36 um with a notch of 200.448 x 211.68 um (127,292.5 um2 of die). A later
 RTL change needs a reason from a report, a review or a failing test. Since the
-freeze, five changes were made: three for the `signoff` `rtl` check, which
+freeze, six changes were made: three for the `signoff` `rtl` check, which
 change no port and no cycle of behaviour, one for the four-state reset
-simulation, which changes no port and no cycle from a known state, and one
+simulation, which changes no port and no cycle from a known state, one
 for the top's timing, which keeps every word, its order and the ports'
 protocol, and lets a list leave `u_sum` up to a cycle sooner under
-back-pressure:
+back-pressure, and one that mends three faults of the top against its
+documents:
 
 | Commit | Level | Change | Reason |
 |---|---|---|---|
@@ -238,6 +239,7 @@ back-pressure:
 | 8f7c5c2 | `accel_top` | the fabric slave holds a transfer captured in reset while one of the last two address phases was accepted, a history loaded at every edge, instead of counting an age that was filled only in reset | `make reset-sim` found `hreadyout` unknown one cycle before the fabric reset's release in the assembled netlist, r06 to r11; from an unknown power-up state it was known only after the fifth `hclk` edge, against the third edge that Santiam-ACS interface, section Resets at the ports, gives (r12) |
 | cb484ef | `accel_top` | the candidate output keeps its four-entry credit buffer and takes words from it into a two-entry queue whose selected entry drives `cand_data`, in place of an output register whose 64 load enables `cand_ready` drove | in every routed top from r06 to r13 the worst setup path ran from `cand_ready` to those load enables and the same cone held the shortest hold paths at FF, which the tree stage could only keep by a step that found the cone by name (r15; design review, rows 21 to 26) |
 | ea85bf4 | `accel_lane` | `u_fft` keeps no wire that renames a register (`capture_info`, `capture_low_bank`, `output_slot`) and no register that duplicates another (the two butterflies' rotation bits, the post-processor's twiddle half and rotation); its two read stages are two registers, `read_sent` and `read_back`, in place of an unpacked array of structs | with the lane's scan chains in clock-leaf order, `rtl` failed to pair the registers that synthesis had merged or named after those wires (`issue_stage[1]`, `slot_stage[2]`, then `read_stage[0]`), although the netlists differed only in scan wiring (r15, r17) |
+| a4f3b79 | `accel_top` | the TWD_LO staging register has its reset value; the crossing's held registers and message kind take their fabric-reset values only once the fabric reset has come back from `clk` (`u_resets/u_fabric_reset_echo`), and BUSY stays 1 after a fabric reset until then; `ts_ingest` computes the next `ts_ready` from whether the offered word is taken | three faults at the top's ports, each with a bench test that fails on the RTL before it: the staging register kept its value through a fabric reset (Santiam-ACS interface, section Registers); `ts_ready` fell after a cycle without a word at the last word of a half (interface, section Time series); a fabric reset right after an APPLY let the core apply the held registers' reset values when the request synchronizer resolved one edge late (Santiam-ACS specification, section Resets) |
 
 ## Tools
 
@@ -251,7 +253,8 @@ needs Rumur (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the vectors' check, `signoff` on sources (lock, design, bench, coverage, mutants) at every level, the lane through placement with its constraint checks, early sign-off at every level, the floorplan check |
+| `make ci` | the test command: model tests, the vectors' check, `signoff` on sources (lock, design, bench, coverage, mutants) at every level, the crossing simulation, the lane through placement with its constraint checks, early sign-off at every level, the floorplan check |
+| `make crossing-sim` | the top bench's crossing test in Verilator with a two-flop synchronizer model that takes every change one edge late (`tb/models/sync_2ff.sv`), in four sweeps (no synchronizer late, the request synchronizer, it and the fabric reset's, all seven): fabric resets 0 to 11 `hclk` cycles after an APPLY or a TWD_HI, at four phases between the clocks, must leave the new message applied whole or the last one kept |
 | `make place` | both partitions through placement |
 | `make place-accel_top` | the partition views and the top through placement |
 | `make check-floorplan` | floorplan and scan targets of every placed level |
@@ -271,7 +274,7 @@ changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: `top/`, `lane/`, `sum/`, `common/` (wrappers), `macros/` (SRAM models) |
-| `tb/` | the benches of each level and the pending list |
+| `tb/` | the benches of each level, the bench models (`tb/models/`) and the pending list |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | model tests, generated vectors and the own checks' bad inputs (`tests/cases/`) |
 | `murphi/` | the Murphi models |
