@@ -544,6 +544,26 @@ stopped before global routing.
      - 0
      -
      -
+   * - r18
+     - ``accel_lane``
+     - empty build folder, sign-off with ``--record`` and ``--release`` (PASS)
+     - +82.2
+     - 0
+     - +6.5
+     - none reported
+     - 0
+     - 53.3%
+     - 30,149
+   * - r18
+     - ``accel_sum``
+     - empty build folder, sign-off with ``--record`` and ``--release`` (PASS)
+     - +4.5
+     - 0
+     - +6.1
+     - none reported
+     - 0
+     - 52.0%
+     - 35,691
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -566,6 +586,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r15, the candidate output queue, the constraints read again on parasitics, the lane's ECO, and scan chains by clock leaf tried and taken out: `r15_closure.rst`_
 - r16, release 1.0, ``make signoff`` from an empty build folder: `r16_release.rst`_
 - r17, the release 1.1 changes in a working build: `r17_release11_build.rst`_
+- r18, three faults of the top mended, every level built again from an empty build folder: `r18_top_faults.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -584,3 +605,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r15_closure.rst: r15_closure.rst
 .. _r16_release.rst: r16_release.rst
 .. _r17_release11_build.rst: r17_release11_build.rst
+.. _r18_top_faults.rst: r18_top_faults.rst

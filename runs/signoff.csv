@@ -1,28 +1,28 @@
 name,figure,value
-accel_lane,cell_area_um2,4307.62
+accel_lane,cell_area_um2,4196.14
 accel_lane,core_area_um2,14595.9
 accel_lane,die_area_um2,15721.2
 accel_lane,excepted_endpoints,0
 accel_lane,exceptions,1
-accel_lane,hold_slack_ns,0.002262
+accel_lane,hold_slack_ns,0.006466
 accel_lane,period_ns,1
-accel_lane,power_mw,35.4183
-accel_lane,setup_slack_ns,0.06733
-accel_lane,synth_cells,27334
+accel_lane,power_mw,35.315
+accel_lane,setup_slack_ns,0.082247
+accel_lane,synth_cells,27328
 accel_lane,timed_endpoints,15004
-accel_lane,wire_length_um,176749
-accel_sum,cell_area_um2,5051.43
+accel_lane,wire_length_um,176349
+accel_sum,cell_area_um2,4701.67
 accel_sum,core_area_um2,20015.4
 accel_sum,die_area_um2,21256.5
 accel_sum,excepted_endpoints,0
 accel_sum,exceptions,1
-accel_sum,hold_slack_ns,0.009665
+accel_sum,hold_slack_ns,0.006095
 accel_sum,period_ns,1
-accel_sum,power_mw,52.9432
-accel_sum,setup_slack_ns,0.010835
+accel_sum,power_mw,52.4671
+accel_sum,setup_slack_ns,0.004484
 accel_sum,synth_cells,33791
 accel_sum,timed_endpoints,17772
-accel_sum,wire_length_um,273239
+accel_sum,wire_length_um,271206
 accel_top,bench_pass_cycles,4686
 accel_top,cell_area_um2,3127.64
 accel_top,core_area_um2,166181

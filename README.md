@@ -113,8 +113,9 @@ an empty `HOME` in 20 minutes 19 seconds, beside the top's routing in r16.
 
 ## Release 1.1, in preparation
 
-Release 1.1 recovers hold-buffer area and clock margin at their causes and
-changes no function. Since release 1.0 (commits 2cb622d to ea85bf4):
+Release 1.1 recovers hold-buffer area and clock margin at their causes, and
+mends three faults of the top against its documents. Since release 1.0
+(commits 2cb622d to 3be8d9f):
 
 - Every level orders its scan chains by clock leaf after its tree, so that
   scan hops no longer join flops on different leaves. The lane's RTL keeps no
@@ -134,19 +135,34 @@ changes no function. Since release 1.0 (commits 2cb622d to ea85bf4):
   out.
 - The benches and their cases are locked, and `tb/pending` (empty) is the
   pending list.
+- The top's RTL mends three faults (commit a4f3b79, RTL freeze below): the
+  TWD_LO staging register has its reset value; a fabric reset returns the
+  crossing's held registers to their reset values only once it has come
+  back from `clk`, after the core's side of the handshake is cleared, and
+  BUSY stays 1 until the core has seen the reset end; `ts_ready` falls only
+  when a word is taken and the next one would go to a held half. The top
+  bench has a test for each (`twiddle_staging`, `ts_ready_idle`), and `make
+  crossing-sim` runs fabric resets against messages with synchronizers that
+  resolve one edge late.
 
-Run r17 (runs/r17_release11_build.rst) built these changes level by level
-in a working build, the summing partition and the top from commit 7ff9d88
-and the lane with its RTL change from ea85bf4; it is not the release run.
-Its figures so far:
+Run r17 (runs/r17_release11_build.rst) built the first of these changes
+level by level in a working build, the summing partition and the top from
+commit 7ff9d88 and the lane with its RTL change from ea85bf4. Run r18
+(runs/r18_top_faults.rst) built every level again from an empty build
+folder with the top's RTL change, on the layout inputs of commit fba11c8:
+both partitions give SIGNOFF PASS with `--record` and with `--release`,
+equal to r17's in every figure; the top had reached detailed routing when
+this commit was made, and its sign-off and the flat checks of r18 are still
+to come. The figures so far, the top and flat ones from r17's top, before
+the top's RTL change:
 
 | Target | Release 1.0 (r16) | r17 |
 |---|---|---|
 | Summing hold buffers, at most 6% | 9.06% (hops 5.46, inputs 2.13, functional 1.48) | 2.37% (hops 0.29, inputs 1.28, functional 0.80) |
 | Lane hold buffers, at most 3% | 4.02% (hops 1.88, inputs 1.11, functional 1.04) | 1.50% (hops 0.53, inputs 0.53, functional 0.44) |
-| Lane setup, hold (SS, FF) | +67.3, +2.3 ps | +82.2, +6.5 ps, SIGNOFF PASS |
+| Lane setup, hold (SS, FF) | +67.3, +2.3 ps | +82.2, +6.5 ps, SIGNOFF PASS (r17 and r18, `--release` in r18) |
 | Top setup, hold (SS, FF) | +21.5, +8.1 ps | +19.3, +9.4 ps (`signoff` with its timing, layout-side and `rtl` checks; the full run is to come) |
-| Summing setup, hold, no setup more than 5 ps below r16 | +10.8, +9.7 ps | +4.5, +6.1 ps, SIGNOFF PASS; 6.3 ps below r16, open (+5.7 ps with a 15 ps ECO setup margin, not kept) |
+| Summing setup, hold, no setup more than 5 ps below r16 | +10.8, +9.7 ps | +4.5, +6.1 ps, SIGNOFF PASS (r17 and r18, `--release` in r18); 6.3 ps below r16, open (+5.7 ps with a 15 ps ECO setup margin, not kept) |
 | Partition clock pins within 10 ps of budget, flat at SS | +2.3 to +19.4 ps | -5.6 to +7.3 ps (lanes -4.7, -5.6, -4.5, -3.0; `u_sum` +7.3) |
 | Greatest clk insertion late with OCV, at most 580 ps | 596.3 ps | 576.6 ps |
 | Flat clk skew, no worse than r16 | 86.1 ps | 67.0 ps |
@@ -154,18 +170,25 @@ Its figures so far:
 | Flat setup func SS, no more than 5 ps below r16; flat hold SS and FF | +13.4 ps; hold +10.7 / +2.6 ps | +6.9 ps on the summing path above, open; hold +9.3 / +2.5 ps (shift +12.7 / +7.5 ps) |
 
 The flat figures are from r17's top on r17's partitions, with the lane
-before its RTL change. The top's sign-off and the release run are still to
-come, and release 1.1 is not cut until that run passes.
+before its RTL change. The top's sign-off of r18 and the release run are
+still to come, and release 1.1 is not cut until that run passes.
 
 ## Open items and known weaknesses
 
 Release 1.0 has no failing check of `signoff` or of the project. What is
 open, and the weaknesses that a chip team should know of:
 
-- Release 1.1 is not signed off yet: its release run (`make signoff` with
-  `--record` from an empty build folder, then every level again with
-  `--release`, and `make handoff`) has not been made, and the top has never
-  been run with `--release`.
+- Release 1.1 is not signed off yet. In r18 both partitions pass
+  `--record` and `--release`, but the top with its RTL change (a4f3b79) has
+  not yet been through `signoff`, the flat checks, the hand-off and the scan
+  and reset simulations, and the top has never been run with `--release`.
+- The crossing simulation's twiddle trials pass on the RTL before the
+  change too, so only its settings trials show the fault; only a reset one
+  `hclk` cycle after the APPLY is sensitive (offset 0 always keeps the last
+  set and offsets 2 to 11 always apply the new one), and the phase between
+  the clocks is reached by their drift, not set. A message applied twice is
+  visible at the pins only when the second copy differs. The synchronizer
+  model takes every change one edge late, not only those near an edge.
 - In r17 the summing partition's setup slack fell to +4.5 ps (r16 +10.8 ps,
   bound for release 1.1 +5.8 ps), on its list's clock-gate enables. The
   gates take the clock edge at 114 ps and the registers that launch their
@@ -196,18 +219,20 @@ open, and the weaknesses that a chip team should know of:
   aims at (r16); the lanes' first buffers sit next to their pins.
 - The top's static IR drop peaks at the banks' own supply pins (VDD 1.80% at
   `u_bank3/u_ram` in r16), close to its 2% share.
-- In r16's draw, eight mutants survive the benches, each with a written reason why no test
-  at the ports can see it, which is a reading of the code and not a proof:
-  the lane's 99 (a bank's chip enable stuck on, which only costs power) and
-  107 (the issue valids not cleared by the lane reset, whose stale writes
-  land in a pair that is rewritten whole before it is read), and the top's
-  14 (the crossbar's read enable stuck on), 22 (a threshold copy's reset
-  value, loaded before its first use), 29 (a tag bit of lane 0 that lane 3's
-  tag overwrites), 95 (a pair-tag load condition whose tag cannot change
-  during a load), 97 (a post-processing start that ignores a busy flag which
-  is always clear by then) and 102 (a status snapshot taken a few cycles
-  fresher). The lane with r17's RTL change gave 100% and 90% again; its
-  survivors were not read.
+- In the draw on the present RTL (CI of 3be8d9f), nine mutants survive the
+  benches, each with a written reason why no test at the ports can see it,
+  which is a reading of the code and not a proof: the lane's 99 (a bank's
+  chip enable stuck on, which only costs power) and 107 (the issue valids
+  not cleared by the lane reset, whose stale writes land in a pair that is
+  rewritten whole before it is read), and the top's 14 (the crossbar's read
+  enable stuck on), 23 (a threshold copy's reset value, loaded before its
+  first use), 29 (a tag bit of lane 0 that lane 3's tag overwrites), 95 (a
+  pair-tag load condition whose tag cannot change during a load), 97 (a
+  post-processing start that ignores a busy flag which is always clear by
+  then), 99 (the reset value of the crossing's message kind, which the core
+  reads only with a toggle launched at the edge that loads it) and 103 (a
+  status snapshot taken a few cycles fresher). The top's figures are 90% of
+  all and 80% of control mutants (r16 90% and 85%).
 - The candidate bench requires four waiting words to leave back to back
   after a back-up, the depth that the interface specification gives; the
   queue sends six. The bench's checks that `cand_valid` and `cand_data` are
