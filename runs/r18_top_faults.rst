@@ -94,7 +94,16 @@ The build folder started empty on a new machine (15 cores, 48 GB).
   with ``--release``; the summing partition the same, 03:05 to 03:15, beside
   the top's views and placement.
 - The top from 02:55: views, floorplan to the tree stage by 03:18, global
-  route, detailed route from 03:38 (7,769 markers after the first pass).
+  route, detailed route from 03:38 to 05:15 (7,769 markers after the first
+  pass, 729 after the second, 0 at the end), then the ECO. On the extraction
+  that the ECO starts from, setup at SS was +40.6 ps
+  (``u_gather/g_lane[3].u_buffer/count[2]``; r17 +20.0 ps at the same
+  point) and hold -5.0 ps at ``u_ingest/in_valid_q``, behind ``ts_valid``,
+  before its repairs. The ECO resized 25 cells and added 44 buffers for 83
+  slew misses, then 118 and 17 hold buffers for 125 and 24 endpoints under
+  its margins, and routed the whole top again from its guides (8,029
+  markers after its first pass, at 05:47). This record was written while
+  that route ran.
 
 Results
 -------
@@ -128,6 +137,25 @@ numbers, and 99, the reset value of ``u_cdc.message_twiddle`` inverted: the
 core reads that register only with a request toggle, and every toggle that
 the core takes is launched at the edge that loads it, so its reset value is
 never read. That is a reading of the code, not a proof.
+
+What is open
+------------
+
+- The top of this run has not reached its hold stage, finish and GDS, so
+  its ``signoff`` (with ``--record`` and then ``--release``), the flat
+  checks (``make own-checks``), the hand-off with ``make handoff-inputs``, and
+  the scan and reset simulations of the assembled design are still to come,
+  and ``runs/signoff.csv`` still holds the top's rows of r16. The routed
+  database before the ECO is saved (``5_route.odb``), and the ECO, the hold
+  stage and the finish stage start from it.
+- The crossing simulation's twiddle trials pass on the RTL before the change
+  too, so its power lies in the settings trials alone. Only a fabric reset
+  one ``hclk`` cycle after the APPLY is sensitive: at offset 0 the last set is
+  always kept and at offsets 2 to 11 the new one always applied. The phase
+  between the clocks is reached by their drift, not set exactly. A message
+  applied twice is visible at the pins only when the second copy differs,
+  and the synchronizer model takes every change late, not only those near
+  an edge.
 
 CI
 --

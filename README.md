@@ -151,9 +151,9 @@ commit 7ff9d88 and the lane with its RTL change from ea85bf4. Run r18
 (runs/r18_top_faults.rst) built every level again from an empty build
 folder with the top's RTL change, on the layout inputs of commit fba11c8:
 both partitions give SIGNOFF PASS with `--record` and with `--release`,
-equal to r17's in every figure; the top had reached detailed routing when
-this commit was made, and its sign-off and the flat checks of r18 are still
-to come. The figures so far, the top and flat ones from r17's top, before
+equal to r17's in every figure; the top was routed (0 markers) and in its
+ECO when this commit was made, and its sign-off and the flat checks of r18
+are still to come. The figures so far, the top and flat ones from r17's top, before
 the top's RTL change:
 
 | Target | Release 1.0 (r16) | r17 |
