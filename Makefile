@@ -1,9 +1,11 @@
 # Santiam-ACS implementation flow
 
-# Threads per level, fixed, since placement and routing results depend on them
+# Threads per level, fixed, since placement and routing results depend on them. The
+# partitions are built side by side; the top is built alone after them, on 14 of the
+# machine's 15 cores.
 THREADS_accel_lane ?= 4
 THREADS_accel_sum ?= 4
-THREADS_accel_top ?= 8
+THREADS_accel_top ?= 14
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 BUILD := build
@@ -60,6 +62,9 @@ ROUTE_MARGINS_accel_top := HOLD_MARGIN=15 SLEW_MARGIN=15
 # endpoints under that margin, which takes the top's hold buffers to about 10% of its
 # cell area, the bound.
 THREADS_ECO := 8
+THREADS_ECO_accel_top := 14
+THREADS_ECO_accel_lane := $(THREADS_ECO)
+THREADS_ECO_accel_sum := $(THREADS_ECO)
 ECO_accel_lane := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
 ECO_accel_sum := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_REROUTE=all
 ECO_accel_top := ECO_HOLD_MARGIN=10 ECO_HOLD_PINS='u_bank*/u_ram/?clk 18' ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=30 \
@@ -103,7 +108,7 @@ $(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2))
 endef
 
 OPENROAD = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) openroad -threads $(THREADS_$(1)) -no_init -exit
-OPENROAD_ECO = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_ECO) openroad -threads $(THREADS_ECO) -no_init -exit
+OPENROAD_ECO = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_ECO_$(1)) openroad -threads $(THREADS_ECO_$(1)) -no_init -exit
 FLOW_TCL := flow/platform.tcl
 
 define partition
@@ -223,7 +228,7 @@ $(eval $(call stage,$(TOP),route,cts,flow/route.tcl $(TOP_FLOW) $(SDC_accel_top)
   CORNERS="ss ff" $(ROUTE_MARGINS_$(TOP)) $(OPENROAD_TOP) flow/route.tcl))
 
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
-$(eval $(call stage,$(TOP),eco,route,flow/eco.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_ECO) $(ECO_$(TOP)),\
+$(eval $(call stage,$(TOP),eco,route,flow/eco.tcl $(TOP_FLOW) $(SDC_accel_top),THREADS=$(THREADS_ECO_$(TOP)) $(ECO_$(TOP)),\
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=extract VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl && \
   CORNERS="ss ff" $(ECO_$(TOP)) ECO_STEP=repair VIEWS_DIR=$(TOP_VIEWS) $(call OPENROAD_ECO,$(TOP)) flow/eco.tcl))
 
