@@ -564,6 +564,46 @@ stopped before global routing.
      - 0
      - 52.0%
      - 35,691
+   * - r19
+     - ``accel_lane``
+     - empty build folder, sign-off with ``--record`` and ``--release`` (PASS)
+     - +82.2
+     - 0
+     - +6.5
+     - none reported
+     - 0
+     - 53.3%
+     - 30,149
+   * - r19
+     - ``accel_sum``
+     - empty build folder, sign-off with ``--record`` and ``--release`` (PASS)
+     - +4.5
+     - 0
+     - +6.1
+     - none reported
+     - 0
+     - 52.0%
+     - 35,691
+   * - r19
+     - ``accel_top``
+     - the top's RTL change, empty build folder, sign-off with ``--record`` (PASS)
+     - +35.5
+     - 0
+     - +7.7
+     - none reported
+     - 0
+     -
+     - 21,502
+   * - r19
+     - flat
+     - extracted timing
+     - +6.9
+     - 0
+     - +4.0
+     -
+     -
+     -
+     -
 
 Cells as placed leave out tap cells and macros. The top's r05 setup figure is the
 finish stage's extracted report; its hold figure and the flat ones are from
@@ -587,6 +627,7 @@ finish stage's extracted report; its hold figure and the flat ones are from
 - r16, release 1.0, ``make signoff`` from an empty build folder: `r16_release.rst`_
 - r17, the release 1.1 changes in a working build: `r17_release11_build.rst`_
 - r18, three faults of the top mended, every level built again from an empty build folder: `r18_top_faults.rst`_
+- r19, every level built again, the top with its RTL change signed off: `r19_top_signoff.rst`_
 
 .. _r01_sizing.rst: r01_sizing.rst
 .. _r02_partitions_place.rst: r02_partitions_place.rst
@@ -606,3 +647,4 @@ finish stage's extracted report; its hold figure and the flat ones are from
 .. _r16_release.rst: r16_release.rst
 .. _r17_release11_build.rst: r17_release11_build.rst
 .. _r18_top_faults.rst: r18_top_faults.rst
+.. _r19_top_signoff.rst: r19_top_signoff.rst

@@ -24,16 +24,16 @@ accel_sum,synth_cells,33791
 accel_sum,timed_endpoints,17772
 accel_sum,wire_length_um,271206
 accel_top,bench_pass_cycles,4686
-accel_top,cell_area_um2,3127.64
+accel_top,cell_area_um2,3007.07
 accel_top,core_area_um2,166181
 accel_top,die_area_um2,169723
-accel_top,excepted_endpoints,2332
+accel_top,excepted_endpoints,2336
 accel_top,exceptions,7
-accel_top,hold_slack_ns,0.008105
+accel_top,hold_slack_ns,0.007694
 accel_top,max_delays_ns,1
 accel_top,period_ns,1
-accel_top,power_mw,259.914
-accel_top,setup_slack_ns,0.021504
-accel_top,synth_cells,16863
-accel_top,timed_endpoints,17286
-accel_top,wire_length_um,362276
+accel_top,power_mw,257.538
+accel_top,setup_slack_ns,0.035471
+accel_top,synth_cells,16857
+accel_top,timed_endpoints,17294
+accel_top,wire_length_um,361526

@@ -1,0 +1,93 @@
+r19: every level built again, the top with its RTL change signed off
+=====================================================================
+
+The build folder of r18 was lost with its machine before the top's ECO had
+ended. This run built every level again from an empty build folder on a new
+machine of the same kind (15 cores, 48 GB), at commit 82d477e: the layout
+inputs of r18 (fba11c8), with the top built on 14 threads, its ECO too, in
+place of 8, since it runs alone once both partitions are built. The
+partitions keep 4 threads (ECO 8), so their layouts are r18's.
+
+How the run went
+----------------
+
+- ``make -j3 finish-accel_lane finish-accel_sum synth-accel_top`` from
+  06:20: the lane to GDS at 07:43, the summing partition at 08:16.
+- ``make signoff-accel_lane SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` from
+  07:45 (10 minutes), then the lane's views; the summing partition's
+  ``--record`` run from 08:16 (27 minutes at 3 jobs, beside the top),
+  then ``--release`` at both (3 jobs each).
+- ``make views`` and ``make finish-accel_top`` from 08:16: the tree stage
+  at 08:35, global route to 08:50, detailed route 54 minutes to 0 markers
+  (7,769 after the first pass, 328 after the second, 10 after the third),
+  the ECO from 09:57 (its reroute from the guides 54 minutes to 0 markers:
+  8,029, 297, 4, 0), the hold stage and the finish stage from 10:45.
+
+The top's synthesis (16,257 standard cells, 3,268 flops, 10 clock gates),
+its tree stage (pins -1.1, +1.0, -2.7, +0.5 and +2.4 ps from their budgets,
+1,449 clock buffers, 556 hold buffers, setup +4.5 and hold +4.9 ps on its
+own estimates) and the ECO's reading of the routed top and its repairs (25
+cells resized, 44 slew buffers, 118 and 17 hold buffers, 8,029 markers after
+the reroute's first pass) are r18's to the figure: the placer, the tree
+builder and the repairs gave the same result on 14 threads as on 8. The
+detailed route differed after its first pass (r18 729 markers after the
+second) and took 54 minutes against r18's 97. The hold stage, reading the
+ECO's extracted wires at FF, found no endpoint under its 5 ps target and
+swapped no cell (worst hold 7.7 ps at ``u_engine/segments_done[2]``, worst
+setup 35.5 ps through the cells it may swap).
+
+Results
+-------
+
+``signoff run`` at each partition, first with ``--record`` and then with
+``--release``::
+
+  accel_lane: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed (record 14 of 14)
+    setup +82.2 ps at SS, hold +6.5 ps at FF, 35.315 mW, cell area 4,196.1 um2
+  accel_sum: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed (record 14 of 14)
+    setup +4.5 ps at SS (u_list/candidate[47] to u_list/gen_entry[14].u_gate/u_icg/ENA),
+    hold +6.1 ps at FF, 52.467 mW, cell area 4,701.7 um2
+
+``make signoff-accel_top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``, from 10:45
+to 11:55 (its ``drc`` 3,964 s), on the top of this run and the partition
+runs above::
+
+  accel_top: SIGNOFF PASS, 29 passed; record: 14 figures written
+    setup +35.5 ps at SS, hold +7.7 ps at FF, 257.54 mW (each partition with its own
+    run's power), cell area 3,007.1 um2, 361,526 um of wire, 16,857 cells in the
+    scan netlist, 21,502 cells placed, pass time 4,686 cycles; mutants and coverage passed; surviving
+    mutants 14, 23, 29, 95, 97, 99 and 103, those of the CI draw (README)
+
+Each partition's ``--record`` run wrote the same 12 figures that r17 and r18 had
+recorded, so ``runs/signoff.csv`` did not change at the partitions.
+
+.. image:: images/r19_accel_top_final.png
+
+The routed top of this run, drawn from its final DEF.
+
+Flat timing of the routed top with the routed partitions, on the extracted
+parasitics of both levels (``make handoff``, ``build/handoff/flat/flat_paths.txt``),
+worst slack over every endpoint group::
+
+                 setup              hold
+  func, SS       +6.9 ps (inside u_sum)   +6.5 ps (top inputs)
+  func, FF       +210.8 ps                +4.0 ps (top inputs)
+  shift, SS      +317.6 ps                +13.5 ps (top internal)
+  shift, FF      +568.6 ps                +6.1 ps (top internal)
+
+The worst flat setup path is the summing partition's own,
+``u_sum/u_list/candidate[47]`` to the enable of
+``u_sum/u_list/gen_entry[14].u_gate/u_icg``, as in r17. The top's own worst
+setup group is its internal one, +34.0 ps
+(``u_gather/g_lane[3].u_buffer/read_ptr[0]`` to ``count[2]``), and its inputs
+the worst hold group, ``cand_ready`` to ``u_cand/cand_valid``.
+``make handoff-inputs`` measured the partitions' input arrivals against their
+budgets: the least margin of a real arrival over the one that a partition
+takes alone is +48.6 ps at the lanes (``u_lane1/rsp_data[56]``) and +32.4 ps
+at ``u_sum`` (``set_thresh[51]``).
+
+This record was written while the top's ``--release`` run and
+``make own-checks`` ran; the scan simulation of every level and of the
+assembled netlist and the four-state reset simulations had passed
+(``SCAN PASS`` accel_lane, accel_sum, accel_top, assembled; ``RESET PASS``
+accel_lane, accel_sum, assembled).
