@@ -356,11 +356,11 @@ Rebuilding the views
 
 Each view is built by make from the checkout and the installed tools. Stages
 are rebuilt only when the content of their inputs changes. The times are
-those of r16 on the project's build machine (15 cores, 48 GB), in which
-``make -j3 signoff`` took 5 hours 20 minutes in all, with both partitions built side by
-side and each level's sign-off started as soon as its own layout was done.
-The thread counts are fixed in the Makefile, because placement and routing
-results depend on them.
+those of r19 on the project's build machine (15 cores, 48 GB), with both
+partitions built side by side and the top built alone after them; r19 ran
+the targets below one by one, and r16's ``make -j3 signoff`` took 5 hours
+20 minutes in all, with the top on 8 threads. The thread counts are fixed
+in the Makefile, because placement and routing results depend on them.
 
 .. list-table::
    :header-rows: 1
@@ -368,32 +368,32 @@ results depend on them.
 
    * - View
      - Command
-     - Time in r16
+     - Time in r19
      - Threads
    * - lane, synthesis to GDS, SPEF and netlist, with its ECO
      - ``make finish-accel_lane``
-     - 55 min (ECO 17 min)
+     - 1 h 11 min (route 43 min, ECO 20 min)
      - 4, ECO 8
    * - summing partition, synthesis to GDS, with its ECO
      - ``make finish-accel_sum``
-     - 2 h 3 min (ECO 38 min)
+     - 1 h 56 min (route 1 h 12 min, ECO 34 min)
      - 4, ECO 8
    * - top, synthesis and floorplan to the tree stage
      - ``make cts-accel_top``
-     - 14 min (floorplan to tree stage)
-     - 8
+     - 17 min (floorplan to tree stage)
+     - 14
    * - top routing, ECO, hold stage and finish with GDS
      - ``make finish-accel_top``
-     - 55 min (global route 18 min), ECO 38 min, hold stage 1 min, finish 2 min
-     - 8, ECO 8
+     - 1 h 10 min (global route 15 min, detailed route 54 min), ECO 56 min, hold stage 1 min, finish 3 min
+     - 14, ECO 14
    * - partition abstracts and timing models, the top's views
      - ``make views``, ``make handoff``
-     - not timed on their own
-     - 4 for the partitions, 8 for the top
+     - 2 min a partition (four sessions of under a minute), the top's not timed on their own
+     - 4 for the partitions, 14 for the top
    * - sign-off of each level
      - ``make signoff-LEVEL``
-     - lane 10 min, summing 16 min, top 72 min
-     - ``SIGNOFF_JOBS``, 7 in r16
+     - lane 10 min (6 jobs), summing 27 min (3 jobs, beside the top's layout), top 70 min (10 jobs; its ``drc`` 66 min)
+     - ``SIGNOFF_JOBS``
    * - scan and reset simulations, own checks
      - ``make scan-sim reset-sim own-checks``
      - 13 min

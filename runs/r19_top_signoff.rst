@@ -12,7 +12,8 @@ How the run went
 ----------------
 
 - ``make -j3 finish-accel_lane finish-accel_sum synth-accel_top`` from
-  06:20: the lane to GDS at 07:43, the summing partition at 08:16.
+  06:20: the lane to GDS at 07:31 (route 43 minutes, ECO 20), the summing
+  partition at 08:16 (route 1 hour 12 minutes, ECO 34).
 - ``make signoff-accel_lane SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` from
   07:45 (10 minutes), then the lane's views; the summing partition's
   ``--record`` run from 08:16 (27 minutes at 3 jobs, beside the top),
@@ -20,8 +21,9 @@ How the run went
 - ``make views`` and ``make finish-accel_top`` from 08:16: the tree stage
   at 08:35, global route to 08:50, detailed route 54 minutes to 0 markers
   (7,769 after the first pass, 328 after the second, 10 after the third),
-  the ECO from 09:57 (its reroute from the guides 54 minutes to 0 markers:
-  8,029, 297, 4, 0), the hold stage and the finish stage from 10:45.
+  the ECO from 09:45 to 10:41 (its reroute from the guides 54 minutes to 0
+  markers: 8,029, 297, 4, 0), the hold stage and the finish stage with GDS
+  to 10:45.
 
 The top's synthesis (16,257 standard cells, 3,268 flops, 10 clock gates),
 its tree stage (pins -1.1, +1.0, -2.7, +0.5 and +2.4 ps from their budgets,
@@ -86,8 +88,51 @@ budgets: the least margin of a real arrival over the one that a partition
 takes alone is +48.6 ps at the lanes (``u_lane1/rsp_data[56]``) and +32.4 ps
 at ``u_sum`` (``set_thresh[51]``).
 
-This record was written while the top's ``--release`` run and
-``make own-checks`` ran; the scan simulation of every level and of the
-assembled netlist and the four-state reset simulations had passed
-(``SCAN PASS`` accel_lane, accel_sum, accel_top, assembled; ``RESET PASS``
-accel_lane, accel_sum, assembled).
+The hand-off package (``make handoff``, 10:45 to 11:20, and ``make
+handoff-inputs`` to 11:40) and then ``make scan-sim reset-sim own-checks``
+(to 12:21, exit status 0) ran beside the top's sign-off::
+
+  SCAN PASS accel_lane, accel_sum, accel_top, assembled
+  RESET PASS accel_lane, accel_sum, assembled
+  PASS setup slack: WNS 6.9 ps (func SS), 210.8 ps (func FF), 317.6 ps (shift SS), 568.6 ps (shift FF)
+  PASS hold slack: WNS 6.5 ps (func SS), 4.0 ps (func FF), 13.5 ps (shift SS), 6.1 ps (shift FF)
+  PASS clk insertion: 537.9 ps from the top's clk pin, 576.8 ps late with OCV (limit 600 ps)
+  PASS clk skew: 67.5 ps over 20726 sinks, 470.4 to 537.9 ps (limit 100 ps)
+  PASS u_lane0 to u_lane3 clock pins: -4.0, -2.7, -3.0, -4.1 ps from 246.0 ps (limit 20 ps)
+  PASS u_sum clock pin: 318.5 ps, budget 309.0 ps, off by +9.5 ps (limit 20 ps)
+  PASS clk skew: lane 57.5 ps over 3504 sinks, summing 45.2 ps over 4098 sinks
+  PASS hold buffers: lane 1.50 %, summing 2.36 %, top 2.47 %, flat 1.78 % (limit 10 %)
+  top hold buffers by class: hops 1.33 %, SRAM inputs 0.04 %, input ports 0.55 %, functional 0.55 %
+  PASS utilization: lane 53.3 %, summing 52.0 %; plain channels 10.37 um; partition-to-partition nets 0
+  PASS flat SLVT share: 0.5 % (862 of 177,789 cells)
+
+Closure against r16 (release 1.0) and r17 (the top before its RTL change)
+-----------------------------------------------------------------------------
+
+::
+
+                                  r16                 r17                 r19
+  top setup, hold (sign-off)      +21.5, +8.1 ps      +19.3, +9.4 ps      +35.5, +7.7 ps
+  top synthesized cells           16,863              -                   16,857
+  top cells placed                23,158              -                   21,502
+  top cell area                   3,127.6 um2         -                   3,007.1 um2
+  top power                       259.9 mW            -                   257.5 mW
+  flat setup, func SS             +13.4 ps            +6.9 ps             +6.9 ps
+  flat hold, func SS / FF         +10.7 / +2.6 ps     +9.3 / +2.5 ps      +6.5 / +4.0 ps
+  flat hold, shift SS / FF        +14.6 / +2.6 ps     +12.7 / +7.5 ps     +13.5 / +6.1 ps
+  clk insertion (late with OCV)   557.5 (596.3) ps    538.0 (576.6) ps    537.9 (576.8) ps
+  clk skew, all sinks             86.1 ps             67.0 ps             67.5 ps
+  lane clock pins against 246 ps  +2.3 to +18.9 ps    -5.6 to -3.0 ps     -4.1 to -2.7 ps
+  u_sum clock pin against 309 ps  +19.4 ps            +7.3 ps             +9.5 ps
+  hold buffers, top / flat        6.19 / 5.29 %       3.21 / 3.06 %       2.47 / 1.78 %
+  top hold buffers, hops          4.16 %              1.34 %              1.33 %
+
+r17's top was a full layout without a ``signoff`` run of every check (its
+record); its flat figures are with the lane before the lane's RTL change.
+The top's setup at sign-off, +35.5 ps, is its internal group's
+``u_gather`` read pointer to a buffer count, as in r16; the flat worst, +6.9
+ps, is the summing partition's clock-gate enable, open against release
+1.1's bound (README). The worst flat hold, +4.0 ps at FF, is the top's input
+``cand_ready`` to ``u_cand/cand_valid``. Every clock target is met in all
+four lane instances.
+

@@ -9,10 +9,10 @@ built in ASAP7 for a 1.0 GHz core clock, in two levels: a lane partition
 (`accel_lane`) placed four times, a summing partition (`accel_sum`), and the
 L-shaped top (`accel_top`) with 36 SRAM macros in all.
 
-![accel_top routed, run r16](runs/images/r16_accel_top_final.png)
+![accel_top routed, run r19](runs/images/r19_accel_top_final.png)
 
-The picture is the routed top of run r16, the release run, drawn from its
-final DEF by `flow/top/layout_image.py`: the lanes are the tall blocks (two in
+The picture is the routed top of run r19, built from commit 82d477e and
+signed off, drawn from its final DEF by `flow/top/layout_image.py`: the lanes are the tall blocks (two in
 the northwest, two in the southeast), the summing partition is in the
 southwest, the eight sample banks sit at the inner corner of the L, and the
 northeast notch is left to the dedispersion engine.
@@ -145,43 +145,40 @@ mends three faults of the top against its documents. Since release 1.0
   crossing-sim` runs fabric resets against messages with synchronizers that
   resolve one edge late.
 
-Run r17 (runs/r17_release11_build.rst) built the first of these changes
-level by level in a working build, the summing partition and the top from
-commit 7ff9d88 and the lane with its RTL change from ea85bf4. Run r18
-(runs/r18_top_faults.rst) built every level again from an empty build
-folder with the top's RTL change, on the layout inputs of commit fba11c8:
-both partitions give SIGNOFF PASS with `--record` and with `--release`,
-equal to r17's in every figure; the top was routed (0 markers) and in its
-ECO when this commit was made, and its sign-off and the flat checks of r18
-are still to come. The figures so far, the top and flat ones from r17's top, before
-the top's RTL change:
+Run r19 (runs/r19_top_signoff.rst) built every level from an empty build
+folder at commit 82d477e, which has every change above, with the top on 14
+threads: SIGNOFF PASS at `accel_lane` and `accel_sum` with `--record` and
+with `--release`, and at `accel_top` with `--record`; flat timing met at SS
+and FF in both modes; the scan and reset simulations and the project's own
+checks pass. The top was rebuilt by a new layout run from synthesis, so no
+ECO script or metal patch outside the flow's own stages was needed. The
+figures below are r19's, and `runs/signoff.csv` holds the figures that it
+recorded at every level:
 
-| Target | Release 1.0 (r16) | r17 |
+| Target | Release 1.0 (r16) | r19 |
 |---|---|---|
-| Summing hold buffers, at most 6% | 9.06% (hops 5.46, inputs 2.13, functional 1.48) | 2.37% (hops 0.29, inputs 1.28, functional 0.80) |
+| Summing hold buffers, at most 6% | 9.06% (hops 5.46, inputs 2.13, functional 1.48) | 2.36% (hops 0.29, inputs 1.28, functional 0.80) |
 | Lane hold buffers, at most 3% | 4.02% (hops 1.88, inputs 1.11, functional 1.04) | 1.50% (hops 0.53, inputs 0.53, functional 0.44) |
-| Lane setup, hold (SS, FF) | +67.3, +2.3 ps | +82.2, +6.5 ps, SIGNOFF PASS (r17 and r18, `--release` in r18) |
-| Top setup, hold (SS, FF) | +21.5, +8.1 ps | +19.3, +9.4 ps (`signoff` with its timing, layout-side and `rtl` checks; the full run is to come) |
-| Summing setup, hold, no setup more than 5 ps below r16 | +10.8, +9.7 ps | +4.5, +6.1 ps, SIGNOFF PASS (r17 and r18, `--release` in r18); 6.3 ps below r16, open (+5.7 ps with a 15 ps ECO setup margin, not kept) |
-| Partition clock pins within 10 ps of budget, flat at SS | +2.3 to +19.4 ps | -5.6 to +7.3 ps (lanes -4.7, -5.6, -4.5, -3.0; `u_sum` +7.3) |
-| Greatest clk insertion late with OCV, at most 580 ps | 596.3 ps | 576.6 ps |
-| Flat clk skew, no worse than r16 | 86.1 ps | 67.0 ps |
-| Top hold buffers, flat hold buffers | 6.19% (hops 4.16), flat 5.29% | 3.21% (hops 1.34), flat 3.06% (with the lane before its RTL change) |
-| Flat setup func SS, no more than 5 ps below r16; flat hold SS and FF | +13.4 ps; hold +10.7 / +2.6 ps | +6.9 ps on the summing path above, open; hold +9.3 / +2.5 ps (shift +12.7 / +7.5 ps) |
+| Lane setup, hold (SS, FF) | +67.3, +2.3 ps | +82.2, +6.5 ps, SIGNOFF PASS with `--record` and `--release` |
+| Top setup, hold (SS, FF) | +21.5, +8.1 ps | +35.5, +7.7 ps, SIGNOFF PASS with `--record` |
+| Summing setup, hold, no setup more than 5 ps below r16 | +10.8, +9.7 ps | +4.5, +6.1 ps, SIGNOFF PASS with `--record` and `--release`; 6.3 ps below r16, open |
+| Partition clock pins within 10 ps of budget, flat at SS | +2.3 to +19.4 ps | -4.1 to +9.5 ps (lanes -4.0, -2.7, -3.0, -4.1; `u_sum` +9.5) |
+| Greatest clk insertion late with OCV, at most 580 ps | 596.3 ps | 576.8 ps |
+| Flat clk skew, no worse than r16 | 86.1 ps | 67.5 ps |
+| Top hold buffers, flat hold buffers | 6.19% (hops 4.16), flat 5.29% | 2.47% (hops 1.33), flat 1.78% |
+| Flat setup func SS, no more than 5 ps below r16; flat hold SS and FF | +13.4 ps; hold +10.7 / +2.6 ps | +6.9 ps on the summing path above, open; hold +6.5 / +4.0 ps (shift +13.5 / +6.1 ps) |
 
-The flat figures are from r17's top on r17's partitions, with the lane
-before its RTL change. The top's sign-off of r18 and the release run are
-still to come, and release 1.1 is not cut until that run passes.
+Release 1.1 is not cut: the summing partition's setup and the flat setup
+that it sets stay open against their bounds (below).
 
 ## Open items and known weaknesses
 
 Release 1.0 has no failing check of `signoff` or of the project. What is
 open, and the weaknesses that a chip team should know of:
 
-- Release 1.1 is not signed off yet. In r18 both partitions pass
-  `--record` and `--release`, but the top with its RTL change (a4f3b79) has
-  not yet been through `signoff`, the flat checks, the hand-off and the scan
-  and reset simulations, and the top has never been run with `--release`.
+- Release 1.1 is not cut. Every level of the present design gives SIGNOFF
+  PASS (r19), but the summing partition's setup (+4.5 ps) is 6.3 ps below
+  r16's, against release 1.1's bound of 5 ps, and the flat setup with it.
 - The crossing simulation's twiddle trials pass on the RTL before the
   change too, so only its settings trials show the fault; only a reset one
   `hclk` cycle after the APPLY is sensitive (offset 0 always keeps the last
@@ -189,7 +186,7 @@ open, and the weaknesses that a chip team should know of:
   the clocks is reached by their drift, not set. A message applied twice is
   visible at the pins only when the second copy differs. The synchronizer
   model takes every change one edge late, not only those near an edge.
-- In r17 the summing partition's setup slack fell to +4.5 ps (r16 +10.8 ps,
+- Since r17 the summing partition's setup slack is +4.5 ps (r16 +10.8 ps,
   bound for release 1.1 +5.8 ps), on its list's clock-gate enables. The
   gates take the clock edge at 114 ps and the registers that launch their
   enables at 240 ps, which leaves those cones 793 ps. Raising the ECO's setup
@@ -219,7 +216,8 @@ open, and the weaknesses that a chip team should know of:
   aims at (r16); the lanes' first buffers sit next to their pins.
 - The top's static IR drop peaks at the banks' own supply pins (VDD 1.80% at
   `u_bank3/u_ram` in r16), close to its 2% share.
-- In the draw on the present RTL (CI of 3be8d9f), nine mutants survive the
+- In the draw on the present RTL (CI of 3be8d9f, and the top's sign-off in
+  r19), nine mutants survive the
   benches, each with a written reason why no test at the ports can see it,
   which is a reading of the code and not a proof: the lane's 99 (a bank's
   chip enable stuck on, which only costs power) and 107 (the issue valids
@@ -285,7 +283,7 @@ needs Rumur (Debian package `rumur`).
 | `make check-floorplan` | floorplan and scan targets of every placed level |
 | `make layout` | every level through the clock tree, routing, the ECO on extracted parasitics, the top's hold stage by threshold-voltage swap, fill, extraction and GDS |
 | `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, each partition's port budgets, the flat clock arrivals per placed instance and the flat paths by group at SS and FF in both modes, and a manifest with sizes, checksums and commit (doc/integration.rst) |
-| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 5 hours 20 minutes in r16 with `SIGNOFF_JOBS=7`. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `signoff` takes `--record` and `--release` only in runs of their own, so a release run is `make -j3 signoff SIGNOFF_FLAGS=--record`, then `make signoff-accel_lane signoff-accel_sum signoff-accel_top SIGNOFF_FLAGS=--release`, which applies the release bars at every level, the top included, and compares each level with the figures just recorded |
+| `make -j3 signoff` | all of the above from a clean checkout, then `signoff run` at every level (`make signoff-LEVEL` for one; each starts when its own layout is done) and the project's own scripts below; it took 5 hours 20 minutes in r16 with `SIGNOFF_JOBS=7` and the top on 8 threads; the top now runs on 14 once the partitions are built, and r19, run target by target, had every level's GDS 4 hours 25 minutes after it started. `SIGNOFF_JOBS` sets the command's cores (8) and `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `signoff` takes `--record` and `--release` only in runs of their own, so a release run is `make -j3 signoff SIGNOFF_FLAGS=--record`, then `make signoff-accel_lane signoff-accel_sum signoff-accel_top SIGNOFF_FLAGS=--release`, which applies the release bars at every level, the top included, and compares each level with the figures just recorded |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain of each level and of the assembled netlist (Verilator), and the four-state reset simulation (Icarus) |
 | `make own-checks` | flat timing in sta at SS and FF in both modes, the clock report (insertion, skew, per-instance pin latency against its budget), hold-buffer area and its split by path class, SLVT share, utilization, channel widths and partition-to-partition nets |
 | `make scan-sim-selftest`, `make own-checks-selftest`, `make handoff-selftest` | the same scripts on deliberately broken inputs, where each must fail |
