@@ -13,12 +13,14 @@ all. The core runs on ``clk`` at 1.0 GHz and the register slave on ``hclk`` at
 500 MHz. The block needs nothing from the chip but its pins, its two clocks,
 its supply and a place for its bumps.
 
-Every figure here comes from run r16 at commit 04794fa, the release 1.0 run: a
-fresh clone with an empty build folder, ``make -j3 signoff`` with
-``--record``, which also builds the hand-off package. Every level gives
-SIGNOFF PASS in that run, the project's own checks and the scan and reset
-simulations pass, and the flat timing across both levels meets setup and hold
-at SS and FF in both modes. The tables below are generated from that build by
+Every figure here comes from run r19 at commit 82d477e, which holds the
+changes made since release 1.0 (commit 04794fa, run r16): an empty build
+folder, every level built to GDS and the hand-off package written by make,
+and ``signoff run`` at every level with ``--record`` and then with
+``--release``. Every level gives SIGNOFF PASS in that run, the
+project's own checks and the scan and reset simulations pass, and the flat
+timing across both levels meets setup and hold at SS and FF in both modes.
+The tables below are generated from that build by
 ``scripts/integration_tables.py`` (``make integration-tables``) and hold its
 own figures.
 
@@ -335,19 +337,19 @@ Known weaknesses
   the bank taps' routes leave eastwards and come back past it.
 - The top's static IR drop peaks at a bank's own supply pins, close to the
   top's share (section Supply grid and IR drop).
-- Each placed copy meets its clock-pin budget within the 20 ps tolerance,
-  but with little to spare: at SS ``u_lane3`` arrives 18.9 ps and ``u_sum`` 19.4 ps after its budget (section Clocks).
-- The summing partition's hold buffers are 9.06% of its cell area
-  against the bound of 10%, most of them on scan hops between flops on
-  different clock leaves. Ordering the chains by clock leaf after the tree
-  would remove most of them, but is not used, because the sign-off's ``rtl``
-  check then fails to pair the registers that synthesis names after an alias.
-- Every level passes its mutant bar. Eight mutants survive, each with a
+- The summing partition's setup slack is +4.5 ps at SS, on its list's
+  clock-gate enables, and sets the flat design's worst setup path (+6.9 ps).
+- The sign-off's ``rtl`` check pairs registers that synthesis merged or
+  renamed by their structure, and with the chains in clock-leaf order it
+  failed to pair some of the lane's until the lane's RTL stopped making such
+  registers. A netlist that brings them back can fail that check again.
+- Every level passes its mutant bar. Nine mutants survive, each with a
   written reason why no test at the ports can see it: two of the lane's and
-  six of the top's (a chip enable or read enable stuck on, a reset value that
-  is loaded before its first use, a tag bit that is overwritten before it is
-  used, a status snapshot taken a few cycles fresher). The reasons are a
-  reading of the code, not a proof.
+  seven of the top's (a chip enable or read enable stuck on, a reset value that
+  is loaded before its first use or never read, a tag bit that is overwritten
+  before it is used, a load condition or start condition whose other term
+  cannot differ then, a status snapshot taken a few cycles fresher). The
+  reasons are a reading of the code, not a proof.
 - The SRAM models have a typical view only (above).
 
 

@@ -586,7 +586,7 @@ stopped before global routing.
      - 35,691
    * - r19
      - ``accel_top``
-     - the top's RTL change, empty build folder, sign-off with ``--record`` (PASS)
+     - the top's RTL change, empty build folder, sign-off with ``--record`` and ``--release`` (PASS)
      - +35.5
      - 0
      - +7.7

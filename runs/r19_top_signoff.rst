@@ -60,6 +60,20 @@ runs above::
     scan netlist, 21,502 cells placed, pass time 4,686 cycles; mutants and coverage passed; surviving
     mutants 14, 23, 29, 95, 97, 99 and 103, those of the CI draw (README)
 
+Then ``make signoff-accel_top SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``, from
+11:57 to 13:02 (its ``drc`` 3,851 s), on the same build and the partitions'
+``--release`` runs::
+
+  accel_top: SIGNOFF PASS, 30 passed (record 16 of 16, levels 2 of 2)
+    setup +35.5 ps at SS (u_gather/g_lane[3].u_buffer/read_ptr[0] to u_gather/g_lane[3].u_buffer/count[2])
+    hold +7.7 ps at FF (u_engine/seg_done_q to u_engine/segments_done[2])
+    output setup +64.1 ps at SS (cand_data[59]); hold at SS +13.8 ps (a scan input of u_gather/rsp_data[167])
+    IR VDD 1.79 %, VSS 1.72 % at u_bank3/u_ram; clock pin slew at TT 26.6 ps;
+    clk port-register skew at SS 16.2 ps (bound 50 ps)
+
+So every level of the present design gives SIGNOFF PASS with ``--release``,
+the top for the first time (r16 ran it only at the partitions).
+
 Each partition's ``--record`` run wrote the same 12 figures that r17 and r18 had
 recorded, so ``runs/signoff.csv`` did not change at the partitions.
 

@@ -468,6 +468,22 @@ def delays(constraints, name, direction):
     return "; ".join(parts)
 
 
+def budget_groups(constraints, names, direction):
+    """The budgets of a partition's ports of one direction: the budget of most ports
+    first, then each other budget with the buses that have it."""
+    if not names:
+        fail(f"no {direction} ports to take budgets from")
+    groups = collections.defaultdict(set)
+    for name in names:
+        groups[delays(constraints, name, direction)].add(re.sub(r"\[\d+\]$", "", name))
+    ordered = sorted(groups.items(), key=lambda item: (-len(item[1]), item[0]))
+    if len(ordered) == 1:
+        return ordered[0][0]
+    parts = [f"{ordered[0][0]} (the other ports)"]
+    parts += [f"{', '.join(f'``{bus}``' for bus in sorted(buses))}: {budget}" for budget, buses in ordered[1:]]
+    return "; ".join(parts)
+
+
 def top_budget_table(pins, sdc_files):
     ports = [(pin["name"], pin["direction"]) for pin in pins]
     try:
@@ -545,15 +561,13 @@ def partition_budget_table(build, constraints_dir, clock_budget, tolerance, top_
             constraints = read_sdc(os.path.join(constraints_dir, f"{level}.func.sdc"), ports)
         except SdcError as error:
             fail(str(error))
-        inputs = {delays(constraints, name, "input") for name, direction in ports
-                  if direction == "input" and name not in constraints.clock_ports()}
-        outputs = {delays(constraints, name, "output") for name, direction in ports if direction == "output"}
-        if len(inputs) != 1 or len(outputs) != 1:
-            fail(f"{level}: the inputs or outputs have more than one budget")
+        inputs = budget_groups(constraints, [name for name, direction in ports
+                                             if direction == "input" and name not in constraints.clock_ports()], "input")
+        outputs = budget_groups(constraints, [name for name, direction in ports if direction == "output"], "output")
         if not instances[level]:
             fail(f"{top_netlist} places no {level}")
         rows.append([f"``{level}``", ", ".join(f"``{name}``" for name in sorted(instances[level])),
-                     inputs.pop(), outputs.pop(),
+                     inputs, outputs,
                      f"{budget[kind + '_clock_budget']:g} ± {tolerance:g} "
                      f"({budget['common_target']:g} - {budget[kind + '_insertion']:g})"])
     return list_table(["Partition", "Placed as", "Input delay (ps)", "Output delay (ps)",

@@ -90,8 +90,9 @@ What was not run in r16:
   judges against a stock block's classes of error.
 
 The hand-off package is written to `build/handoff/`, and the integration
-notes (Santiam-ACS integration notes) explain each file and hold the release
-run's pins, budgets, arrivals and flat timing in tables:
+notes (Santiam-ACS integration notes) explain each file and hold the pins,
+budgets, arrivals and flat timing of the latest full run, r19 (commit
+82d477e, release 1.1 in preparation), in tables:
 
 | View | In `build/handoff/` | Built by |
 |---|---|---|
@@ -147,8 +148,8 @@ mends three faults of the top against its documents. Since release 1.0
 
 Run r19 (runs/r19_top_signoff.rst) built every level from an empty build
 folder at commit 82d477e, which has every change above, with the top on 14
-threads: SIGNOFF PASS at `accel_lane` and `accel_sum` with `--record` and
-with `--release`, and at `accel_top` with `--record`; flat timing met at SS
+threads: SIGNOFF PASS at `accel_lane`, `accel_sum` and `accel_top`, each
+with `--record` and then with `--release`; flat timing met at SS
 and FF in both modes; the scan and reset simulations and the project's own
 checks pass. The top was rebuilt by a new layout run from synthesis, so no
 ECO script or metal patch outside the flow's own stages was needed. The
@@ -160,7 +161,7 @@ recorded at every level:
 | Summing hold buffers, at most 6% | 9.06% (hops 5.46, inputs 2.13, functional 1.48) | 2.36% (hops 0.29, inputs 1.28, functional 0.80) |
 | Lane hold buffers, at most 3% | 4.02% (hops 1.88, inputs 1.11, functional 1.04) | 1.50% (hops 0.53, inputs 0.53, functional 0.44) |
 | Lane setup, hold (SS, FF) | +67.3, +2.3 ps | +82.2, +6.5 ps, SIGNOFF PASS with `--record` and `--release` |
-| Top setup, hold (SS, FF) | +21.5, +8.1 ps | +35.5, +7.7 ps, SIGNOFF PASS with `--record` |
+| Top setup, hold (SS, FF) | +21.5, +8.1 ps | +35.5, +7.7 ps, SIGNOFF PASS with `--record` and `--release` |
 | Summing setup, hold, no setup more than 5 ps below r16 | +10.8, +9.7 ps | +4.5, +6.1 ps, SIGNOFF PASS with `--record` and `--release`; 6.3 ps below r16, open |
 | Partition clock pins within 10 ps of budget, flat at SS | +2.3 to +19.4 ps | -4.1 to +9.5 ps (lanes -4.0, -2.7, -3.0, -4.1; `u_sum` +9.5) |
 | Greatest clk insertion late with OCV, at most 580 ps | 596.3 ps | 576.8 ps |
@@ -173,8 +174,9 @@ that it sets stay open against their bounds (below).
 
 ## Open items and known weaknesses
 
-Release 1.0 has no failing check of `signoff` or of the project. What is
-open, and the weaknesses that a chip team should know of:
+Neither release 1.0 (r16) nor the present design (r19) has a failing check
+of `signoff` or of the project. What is open, and the weaknesses that a chip
+team should know of:
 
 - Release 1.1 is not cut. Every level of the present design gives SIGNOFF
   PASS (r19), but the summing partition's setup (+4.5 ps) is 6.3 ps below
@@ -215,7 +217,7 @@ open, and the weaknesses that a chip team should know of:
   buffer, 34 um inside its pin, 4.6 ps later than the pin that the top's tree
   aims at (r16); the lanes' first buffers sit next to their pins.
 - The top's static IR drop peaks at the banks' own supply pins (VDD 1.80% at
-  `u_bank3/u_ram` in r16), close to its 2% share.
+  `u_bank3/u_ram` in r16, 1.79% in r19), close to its 2% share.
 - In the draw on the present RTL (CI of 3be8d9f, and the top's sign-off in
   r19), nine mutants survive the
   benches, each with a written reason why no test at the ports can see it,
