@@ -165,3 +165,6 @@ in 1,647 s (27 minutes 27 seconds) at nice 10, beside the top's global and
 detailed route on eight threads and the summing partition's ``--release``
 run: over the 20-minute aim under that load. ``make crossing-sim`` adds
 about 80 s to it.
+
+The build folder of this run was lost with its machine during the top's ECO;
+r19 (runs/r19_top_signoff.rst) built every level again and signed off the top.

@@ -150,3 +150,20 @@ ps, is the summing partition's clock-gate enable, open against release
 ``cand_ready`` to ``u_cand/cand_valid``. Every clock target is met in all
 four lane instances.
 
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 82d477e with an empty ``HOME`` passed in
+1,453 s (24 minutes 13 seconds) at nice 10, beside both partitions' routing
+on four threads each: over the 20-minute aim under that load. The clone of
+the final commit of this run was run again the same way (README, CI).
+
+What was not run
+----------------
+
+- ``make model`` (the Murphi models), which runs outside sign-off; the
+  segment model last passed with the RTL change (r18).
+- ``make -j3 signoff`` as one command: the targets were run one by one, as
+  above, so that the top could start its layout while the summing
+  partition's sign-off ran.
