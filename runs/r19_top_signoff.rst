@@ -156,8 +156,9 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 82d477e with an empty ``HOME`` passed in
 1,453 s (24 minutes 13 seconds) at nice 10, beside both partitions' routing
-on four threads each: over the 20-minute aim under that load. The clone of
-the final commit of this run was run again the same way (README, CI).
+on four threads each: over the 20-minute aim under that load. In a fresh clone of 3b8e545, with
+this record, on an otherwise idle machine, it passed in 1,311 s (21 minutes
+51 seconds).
 
 What was not run
 ----------------

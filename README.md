@@ -116,7 +116,7 @@ an empty `HOME` in 20 minutes 19 seconds, beside the top's routing in r16.
 
 Release 1.1 recovers hold-buffer area and clock margin at their causes, and
 mends three faults of the top against its documents. Since release 1.0
-(commits 2cb622d to 3be8d9f):
+(commits 2cb622d to 82d477e, then records and documents):
 
 - Every level orders its scan chains by clock leaf after its tree, so that
   scan hops no longer join flops on different leaves. The lane's RTL keeps no
@@ -145,6 +145,8 @@ mends three faults of the top against its documents. Since release 1.0
   bench has a test for each (`twiddle_staging`, `ts_ready_idle`), and `make
   crossing-sim` runs fabric resets against messages with synchronizers that
   resolve one edge late.
+- The top is laid out on 14 threads, its ECO too, since it is built alone
+  after the partitions; the partitions keep 4 (ECO 8).
 
 Run r19 (runs/r19_top_signoff.rst) built every level from an empty build
 folder at commit 82d477e, which has every change above, with the top on 14
@@ -171,6 +173,11 @@ recorded at every level:
 
 Release 1.1 is not cut: the summing partition's setup and the flat setup
 that it sets stay open against their bounds (below).
+
+CI (`.ci/run`) passed in a fresh clone of 3b8e545, the r19 record's commit,
+with an empty `HOME` in 1,311 s (21 minutes 51 seconds) on an otherwise idle
+machine, over the 20-minute aim; the top's mutant run (350 s) takes the
+largest share.
 
 ## Open items and known weaknesses
 
