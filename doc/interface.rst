@@ -696,7 +696,7 @@ APPLY or the twiddle window that is still waiting when CORE_RESET rises ends
 with ERROR. Reads, and writes to other offsets, never wait longer than their
 first data-phase cycle. A read returns the value of all writes that completed
 before or in the cycle of its address phase. A read returns STATUS and CLAMPS as
-they stand at the end of its first data-phase cycle.
+they stand at the end of its last wait state.
 
 
 Settings crossing
@@ -796,11 +796,11 @@ alone clears the fabric registers but not the settings that the core applies.
 Software writes them again and sends them with APPLY.
 
 A message in flight when either reset hits is applied whole or not at all, never
-twice. Which of the two happens depends on the cycle. The reset clears BUSY, and
-software sends the message again after the reset. The set sent after a core
-reset carries CTRL.ENABLE, so software keeps CTRL.ENABLE at 0 until the twiddle
-table is complete, and writes a lost twiddle word again only after it has
-stopped the engine.
+twice. Which of the two happens depends on the cycle. BUSY then no longer waits
+for that message, and software sends the message again after the reset. The set
+sent after a core reset carries CTRL.ENABLE, so software keeps CTRL.ENABLE at 0
+until the twiddle table is complete, and writes a lost twiddle word again only
+after it has stopped the engine.
 
 
 Where requests meet
